@@ -1,14 +1,14 @@
 Monadnock-IRU interface
 =======================
 
-Monadnock-IRU takes bi-level image tiles on its RX port, stores them, and sends each one back on its TX port rotated by 0, 90, 180 or 270 degrees, with or without a mirror, coded in MMR. A host sets the part up and reads its counters over an SPI register port. This page gives everything that can be seen at the pins and in the registers. The plan (doc/plan.rst) explains how the part does it.
+Monadnock-IRU takes bi-level image tiles on its RX port, stores them, and sends each one back on its TX port rotated by 0, 90, 180 or 270 degrees, with or without a mirror, coded in MMR. A host sets the part up and reads its counters over an SPI register port. This page gives everything that can be seen at the pins and in the registers. The Monadnock-IRU plan explains how the part does it.
 
 The tile side is a build parameter, ``TILE_SIDE``, which is 128 in this build. The CONFIG register reports it, and the printer controller's tiling must match it. Below, N stands for ``TILE_SIDE``.
 
 Pins
 ----
 
-All signal pins are 3.3 V pads. Every output is a 30 mA pad rated for the 10 pF board load.
+All signal pins are 3.3 V pads. Every output uses the kit's 30 mA output pad (sg13g2_IOPadOut30mA) and drives a 10 pF board load. That load is above the pad's rated maximum capacitance, so its timing is taken from the range of the pad's delay tables.
 
 =============== ====== ========= =====================================================
 Pin             Dir    Clock     Function
@@ -82,7 +82,7 @@ tx_stop is asynchronous. After it rises at its pin, at most 6 more words are sen
 Register port
 -------------
 
-The register port is an SPI slave in mode 0 (clock idle low, data sampled on the rising edge of spi_clk and changed on the falling edge), most significant bit first, at up to 25 MHz. The host holds spi_cs_n low for a whole frame. Input data must be valid 8 ns before a rising edge of spi_clk, and spi_miso is valid 9 ns after a falling edge.
+The register port is an SPI slave in mode 0 (clock idle low, data sampled on the rising edge of spi_clk and changed on the falling edge), most significant bit first, at up to 25 MHz. The host holds spi_cs_n low for a whole frame. The host changes spi_mosi and spi_cs_n on the falling edge of spi_clk, and they reach their pins within 8 ns of it. The part changes spi_miso on the falling edge too, and it is valid at its pin 9 ns before the next rising edge.
 
 A frame starts with a command byte. Bit 7 of the command is 1 for a read and 0 for a write, and bits 6:0 are the register address.
 
@@ -199,7 +199,7 @@ Reset
 
 rst_n is asserted asynchronously and resets the whole part except the SPI shift logic. Each of the core_clk, rx_clk and tx_clk logic leaves reset two of its own clock edges after rst_n rises. A reset clears the FIFOs, the tile queue, the record queues, every counter and every register, so tiles in progress are lost. After a reset the source starts again with a header.
 
-While the logic behind a port is in reset, that port accepts nothing. rx_stop is high and RX words are ignored. tx_valid is low. An SPI write that arrives while the core is in reset is ignored, and a read returns 0. The first RX word after rx_stop falls, and the first SPI frame after the core leaves reset, are taken normally.
+While the logic behind a port is in reset, that port accepts nothing. rx_stop is high and RX words are ignored. tx_valid is low. An SPI write whose last bit arrives while rst_n is low is ignored, and a read in that time returns 0. A write that completes after rst_n rises is taken as soon as the core has left reset. The first RX word after rx_stop falls, and the first SPI frame after the core leaves reset, are taken normally.
 
 The SPI shift logic has no reset of its own. It is cleared while spi_cs_n is high, which is its reset. Raising spi_cs_n in the middle of a frame discards the frame. A write whose 32 data bits were all received completes even if spi_cs_n rises before the core has taken it, and a later rst_n does not replay it.
 

@@ -1,0 +1,76 @@
+# iru_chip functional mode
+
+# Clocks
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
+create_clock -name tx_clk -period 10.0 [get_ports tx_clk]
+create_clock -name spi_clk -period 40.0 [get_ports spi_clk]
+
+# The forwarded TX clock is tx_clk through the delay chain and its pad.
+create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports tx_clk_out]
+
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks {rx_clk tx_clk tx_clk_out}]
+set_clock_uncertainty -setup 1.2 [get_clocks spi_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test pins held off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Board load on every output pad
+set_load 10.0 [all_outputs]
+
+# RX port, source-synchronous on rx_clk
+set rx_inputs [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -max 4.0 $rx_inputs
+set_input_delay -clock rx_clk -min 1.0 $rx_inputs
+
+# TX port, captured by the receiver on the rising edge of tx_clk_out
+set tx_outputs [get_ports {tx_data[*] tx_valid}]
+set_output_delay -clock tx_clk_out -max 4.5 $tx_outputs
+set_output_delay -clock tx_clk_out -min -1.0 $tx_outputs
+
+# SPI mode 0: the host launches MOSI and chip select on the falling edge and samples MISO on the rising edge.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -clock_fall -max 8.0 $spi_inputs
+set_input_delay -clock spi_clk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_clk -max 9.0 [get_ports spi_miso]
+set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
+
+# Asynchronous pins
+# rst_n, tx_stop, irq and rx_stop have no clock at the board. Each is bounded to one core_clk period so that the
+# synchronizer behind it, or the receiver's, sees a clean edge, and hold is not checked.
+set async_inputs [get_ports {rst_n tx_stop}]
+set_max_delay -ignore_clock_latency 7.5 -from $async_inputs
+set_false_path -hold -from $async_inputs
+set async_outputs [get_ports {irq rx_stop}]
+set_max_delay -ignore_clock_latency 7.5 -to $async_outputs
+set_false_path -hold -to $async_outputs
+
+# Clock-domain crossings
+# Each crossing ends in a two-flop synchronizer, or is data held stable behind a synchronized handshake. One
+# destination period bounds each, which keeps the bits of a Gray pointer within one capture cycle of each other.
+# Hold is not checked on them because the synchronizer absorbs it.
+
+# RX FIFO write pointer and overflow toggle into the core, core reset state and read pointer back
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# TX FIFO write pointer into tx_clk, read pointer back into the core
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks tx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# SPI write and read-request toggles into the core, held read data back to the shift register
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks spi_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks spi_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]

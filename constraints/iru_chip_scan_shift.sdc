@@ -1,0 +1,35 @@
+# iru_chip scan mode, shift and capture
+
+# Clocks
+# With test_mode high the clock multiplexers put every flop on core_clk, so rx_clk, tx_clk and spi_clk reach only
+# their pads and the forwarded clock. They are kept here with their functional periods.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
+create_clock -name tx_clk -period 10.0 [get_ports tx_clk]
+create_clock -name spi_clk -period 40.0 [get_ports spi_clk]
+create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports tx_clk_out]
+
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks {rx_clk tx_clk tx_clk_out}]
+set_clock_uncertainty -setup 1.2 [get_clocks spi_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test mode
+# Only test_mode is fixed. scan_en stays free so that both the shift paths and the capture paths between the
+# former clock domains are timed on core_clk.
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Board load on every output pad
+set_load 10.0 [all_outputs]
+
+# Tester budget of a quarter cycle each way
+set scan_inputs [get_ports {rx_data[*] rx_valid rst_n tx_stop spi_mosi spi_cs_n scan_en}]
+set_input_delay -clock core_clk -max 10.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
+set scan_outputs [get_ports {tx_data[*] tx_valid rx_stop spi_miso irq}]
+set_output_delay -clock core_clk -max 10.0 $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs

@@ -1,0 +1,139 @@
+Monadnock-IRU design review
+===========================
+
+The plan was checked against the requirements before any design work, by working concrete cases through it step by step: in ordinary operation, at its limits, on errors and mode changes, and against its budgets for area, routing, timing, pads and power. Each fault below was shown with a failing case, and the plan was then fixed. R1 to R14 come from the first reading, and C1 to C6 from a second reading of the revised plan.
+
+In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chip_tb.sv, the model tests are in model/test_model.py, and the store unit bench is tests/iru_store_tb.sv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 8 24 18
+
+   * - Item
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The reference line was kept from the previous tile
+     - A tile that ends in an all-black line is followed by one that starts with one. The encoder codes the new line 0 as V0 V0 against the black line, and the controller decodes white lines and a 129-line tile. The decoder fails the same way on MMR input.
+     - high
+     - The decoder and the encoder set their reference line to white at each header.
+     - ``test=workload`` (black last and first lines back to back, MH and MMR, all transforms), model tests
+   * - R2
+     - A transpose and one mirror give only four of the eight transforms
+     - With transform 180 a black pixel at input (0, 0) must leave at (127, 127). Block (0, 0) does go to block (15, 15), but a left-right flip alone puts the pixel at (120, 127). 270, 90 with mirror and 180 with mirror were also wrong.
+     - high
+     - Three independent block operations (transpose, left-right, top-bottom) and a read order for each transform, tabled in the plan.
+     - ``test=corners`` (one pixel in each corner, eight transforms), ``test=workload``, model tests
+   * - R3
+     - The encode interval took in the wait for the previous tile
+     - A tile of one-pixel vertical stripes (last group about 1,032 cycles) is followed by an all-white tile (limit 273 cycles). The white tile's first read comes about 1,032 cycles before the encoder reaches it, so it measured about 1,170 cycles with no stall to subtract.
+     - medium
+     - The encode interval starts no earlier than the cycle after the previous tile's last word entered the TX FIFO (see also C6).
+     - ``test=workload`` (dense tile, then white tile)
+   * - R4
+     - C was not defined at the encode end
+     - MMR rows alternating white and black, at transform 90, have 510 input codes (limit 654 cycles), but the output needs 16,449 modes, which one mode a cycle cannot meet. Only the output count (16,576) can be met.
+     - medium
+     - C counts the codes of each end's own stream, and the model counts output codes.
+     - ``test=workload`` with C checked from the model at each end, model tests
+   * - R5
+     - The SPI reset synchronizer needed spi_clk edges that only a frame supplies
+     - After rst_n rises, a two-flop synchronizer on spi_clk releases at the second edge of the first frame, so command bits 7 and 6 are lost. A reset in mid-frame turns the rest of the frame into a new command.
+     - high
+     - The SPI shift logic is cleared while spi_cs_n is high and has no synchronized reset. Writes that reach the core in reset are ignored.
+     - ``test=registers`` (access right after each reset), ``test=reset_mid`` (reset inside a frame, then a clean frame)
+   * - R6
+     - Reset synchronizers in the scan chains reset their domains while shifting
+     - Shifting 1010 through the last stage of the core reset synchronizer clears the core flops on every other shift cycle, so no chain can be loaded.
+     - high
+     - Each ``iru_reset_sync`` passes rst_n straight through while test_mode is 1, and the reset crossing is constrained in each mode.
+     - Scan shift simulation (scripts, to be written): 0101 through every chain with rst_n high
+   * - R7
+     - SPI reads of core registers could tear
+     - The first data bit is due 20 ns after the last address bit, but a synchronized request takes up to 22.5 ns. Shifting the live register instead reads 0x00FF changing to 0x0100 as 0x0000. The last-tile counts also changed faster than the host could read them.
+     - high
+     - A turnaround byte, during which the core copies the register into a holding register, and a record queue at each end with a sticky largest overhead.
+     - ``test=registers`` (counter read while it counts), ``test=records`` (every record read)
+   * - R8
+     - Choosing TILE_SIDE by cell count can break the controller's tiles
+     - If the rule picks 192, every 128x128 tile from today's controller has short lines and is dropped.
+     - high, fixed in part
+     - The requirements make the tile side the sizing parameter from 64 to 192, so the rule stays. CONFIG reports TILE_SIDE, the controller must match it, and a tile of the wrong size is dropped with an error instead of being misdecoded.
+     - ``test=malformed`` (a line too many, a line too few, a run past the line end, each followed by a good tile)
+   * - R9
+     - The queue was shallower than the store
+     - With B x ceil(B/8) words a tile, a side of 136 holds 5 tiles where the store has room for 7, and 144 holds 4 instead of 6.
+     - medium
+     - TILE_SIDE is 64, 128 or 192, so a tile takes B x B/8 words a bank and the queue holds 131072/N\ :sup:`2` tiles.
+     - Model tests (each block of each slot maps to a distinct bank word, the store fills completely)
+   * - R10
+     - RX back-pressure had no skid budget
+     - With rx_stop raised at full, the part's pipeline and the source's synchronizer let 4 or 5 more words arrive with no room. A stopped rx_clk could also hold rx_stop high for good.
+     - medium
+     - rx_clk runs continuously. A source sends at most 8 words after rx_stop reaches its pin, rx_stop rises at 16 free words, and a word that meets a full FIFO sets an overflow error and the interrupt.
+     - ``test=rx_stop`` (full allowance against a stalled decoder, and an overflow)
+   * - R11
+     - 90 um channels were too narrow for two pin edges
+     - A channel faces two edges of 346 pins. With 40 um halos a 90 um channel leaves 10 um, two rows and 1,569 um of row, for about 3,200 um of read registers, hold cells and ties.
+     - high
+     - About 180 um a channel, sized by a global-route trial before the floorplan is frozen. The column is then about 1.67 mm high.
+     - Global-route trial in runs/ (overflow at the channel mouths)
+   * - R12
+     - A street through the middle of the column could not reach the channels
+     - Nothing crosses a bank vertically, and the street faced only edges without pins, so a request from it ran 1.32 mm to bank 0 instead of 0.6 mm, through the same channel mouths.
+     - medium
+     - No street. The store controller sits west of the column at mid-height, and each pair's request register at its channel's west mouth.
+     - Placed-timing runs in runs/ (request paths to each bank, tabled per bank)
+   * - R13
+     - FIFO read data went straight into the TX pad registers and the bit window
+     - The two-port macro's clock-to-output is 5.14 ns at the slow corner, 5.40 ns derated. A falling-edge TX pad register allows 4.5 ns, 0.9 ns short before any wire, and the decoder's bit window was left 1.7 ns for its shifter and wire.
+     - high
+     - Both FIFOs register their read data on the rising edge at the macro pins, and the TX pad registers take only that register.
+     - Placed-timing runs in runs/, sign-off timing at the slow corner
+   * - R14
+     - The 10 pF load is above every output pad's rating
+     - sg13g2_IOPadOut30mA allows 2.63 pF at the slow corner, and every output drives 10 pF. A 4 mA pad on spi_miso takes 8.6 ns into 10 pF and arrives at about 10.5 ns against the 9.8 ns that the 9 ns output delay leaves.
+     - medium
+     - Every output uses sg13g2_IOPadOut30mA, and each pad's outside pin is listed in the sign-off configuration with that reason.
+     - Sign-off timing (electrical checks and output budgets)
+   * - C1
+     - One wrong coding bit in a header lost every later tile
+     - An MMR tile whose header says MH fails to decode. The decoder then searched for RTC, but MMR tiles end with EOFB, so it skipped every tile that followed.
+     - high
+     - The search accepts either terminator (six EOLs are RTC, two EOLs followed by anything else are EOFB), and a terminator that shows the wrong line count ends the tile at once.
+     - ``test=malformed``
+   * - C2
+     - spi_cs_n could clear an SPI write before the core took it
+     - The host raises spi_cs_n right after the last data bit. The shift logic is cleared before the write toggle has crossed, and the write is lost.
+     - high
+     - At the last data bit the address and data go into holding flops and a toggle flips. spi_cs_n clears neither, and rst_n clears both.
+     - ``test=registers``
+   * - C3
+     - rx_stop was low during reset
+     - While rst_n is low and the domains leave reset, the source sees rx_stop low and keeps sending, and the words vanish.
+     - high
+     - rx_stop is set asynchronously by rst_n and held until both the rx_clk and the core_clk logic have left reset. The source starts again with a header.
+     - ``test=reset_mid``
+   * - C4
+     - Scan capture paths between clock domains were timed in neither mode
+     - In test mode a capture from an rx_clk flop into a core flop runs on core_clk. func treats the pair as asynchronous, and scan_shift held scan_en at 1, so the path was timed nowhere and a hold miss would first show on the tester.
+     - high
+     - The scan_shift constraints fix only test_mode and leave scan_en free, so both shift and capture paths are timed on core_clk, and hold is repaired there.
+     - Sign-off timing in mode scan_shift
+   * - C5
+     - Record queues overflow on blank tiles, with no rule for what follows
+     - A blank tile takes at most 273 cycles, but popping and reading one record over SPI takes about 9 us (1,240 cycles), so a run of blank tiles fills the queue. The plan did not say whether the tile waits or the record is lost.
+     - medium
+     - A full record queue never holds up a tile. The new record is dropped and a sticky LOST bit is set, and the MAX_OVERHEAD registers still cover every tile.
+     - ``test=records``
+   * - C6
+     - Idle cycles between tiles were in no record
+     - A decoder that waits 40 cycles before taking a header that is already in the FIFO shows no overhead, because its interval began only when it took the header. A throughput miss could pass.
+     - medium
+     - Each interval starts at the later of the tile being available and the previous tile's end, and the decode interval ends after both the terminator and the last write.
+     - ``test=idle``, ``test=workload``
+
+Two figures in the plan were also corrected. Eight lines can decode in 8 cycles, not 16, and the store traffic still fits because the L term allows 16 cycles for them. The forwarded TX clock needs about 2 ns of delay at the slow corner, not a short one.
