@@ -1,0 +1,17 @@
+// Clock multiplexer for test mode
+module iru_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  (* keep *)
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
