@@ -1,0 +1,670 @@
+// The decoder takes one header or code a cycle from a 44-bit window that is refilled with whole
+// RX FIFO words, and turns MH runs or MMR modes into the changing elements of each line.
+// We keep a0 as a thermometer mask (bit x set when x lies right of a0), so that the b1/b2
+// search of the reference line is one prefix scan and every mode lands back in the mask
+// without a binary adder in the loop. Finished lines go to the expander and become the
+// reference in the same cycle, and errors drop the tile and start a bit-serial terminator search.
+module iru_decoder
+  import iru_pkg::*;
+#(
+  localparam int LINE_BITS = $clog2(TILE_SIDE)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
+  input  logic                     scan_en,
+
+  input  logic [15:0]              rx_word,
+  input  logic                     rx_word_valid,
+  output logic                     rx_word_ready,
+
+  input  logic                     decode_enable,
+
+  output logic                     tile_start_valid,
+  input  logic                     tile_start_ready,
+  output logic [7:0]               tile_start_number,
+  output logic [2:0]               tile_start_transform,
+  input  logic [SLOT_BITS-1:0]     tile_start_slot,
+  output logic                     tile_done,
+  output logic                     tile_drop,
+
+  output logic                     line_valid,
+  input  logic                     line_ready,
+  output logic [TILE_SIDE-1:0]     line_changes,
+  output logic [LINE_BITS-1:0]     line_number,
+  output logic [SLOT_BITS-1:0]     line_slot,
+  input  logic                     staging_busy,
+
+  output logic                     record_valid,
+  output logic [7:0]               record_tile,
+  output logic [3:0]               record_header,
+  output logic [COUNT_BITS-1:0]    record_codes,
+  output logic [7:0]               record_lines,
+  output logic [COUNT_BITS-1:0]    record_cycles,
+  output logic [COUNT_BITS-1:0]    record_stalls,
+
+  output logic                     decode_error,
+  output logic                     header_error,
+  output logic                     decoder_busy
+);
+
+  localparam int N = TILE_SIDE;
+  localparam int WINDOW = 44;
+  localparam int REFILL_LIMIT = WINDOW - 16;
+  localparam logic [11:0] EOL = 12'b0000_0000_0001;
+
+  typedef enum logic [2:0] {
+    HEADER,
+    DECODE,
+    TERMINATOR,
+    SEARCH,
+    PADDING,
+    DRAIN
+  } state_t;
+
+  state_t state;
+
+  logic [WINDOW-1:0] window;
+  logic [5:0] fill;
+
+  logic [N:0] mask;
+  logic colour;
+  logic line_start;
+  logic line_turn;
+  logic [1:0] horizontal_step;
+  logic makeup_seen;
+  logic changed;
+
+  logic [N-1:0] line_rise;
+  logic [N-1:0] line_fall;
+  logic [N-1:0] reference_rise;
+  logic [N-1:0] reference_fall;
+
+  logic coding;
+  logic [2:0] transform;
+  logic [7:0] tile_number;
+  logic [SLOT_BITS-1:0] slot;
+  logic [7:0] lines;
+  logic [2:0] eol_count;
+  logic tile_good;
+
+  logic counting;
+  logic [COUNT_BITS-1:0] codes;
+  logic [COUNT_BITS-1:0] cycles;
+  logic [COUNT_BITS-1:0] stalls;
+
+  // Window refill
+  logic take;
+  logic [WINDOW-1:0] placed;
+  logic [WINDOW-1:0] window_joined;
+
+  assign rx_word_ready = fill <= 6'(REFILL_LIMIT);
+  assign take = rx_word_valid & rx_word_ready;
+  assign placed = {rx_word, {(WINDOW-16){1'b0}}} >> fill;
+  assign window_joined = take ? (window | placed) : window;
+
+  // Code tables
+  logic [11:0] top_bits;
+  logic [11:0] next_bits;
+  logic eol_top;
+  logic eol_next;
+
+  assign top_bits = window[WINDOW-1 -: 12];
+  assign next_bits = window[WINDOW-13 -: 12];
+  assign eol_top = top_bits == EOL;
+  assign eol_next = next_bits == EOL;
+
+  logic run_hit;
+  logic run_makeup;
+  logic [3:0] run_length;
+  logic [7:0] run_value;
+
+  iru_decode_run_code u_run_code (
+    .bits    (top_bits),
+    .black   (colour),
+    .hit     (run_hit),
+    .makeup  (run_makeup),
+    .length  (run_length),
+    .run     (run_value)
+  );
+
+  logic mode_hit;
+  logic mode_pass;
+  logic mode_horizontal;
+  logic [6:0] mode_vertical;
+  logic [3:0] mode_length;
+
+  iru_decode_mode_code u_mode_code (
+    .bits        (top_bits[11:5]),
+    .hit         (mode_hit),
+    .pass        (mode_pass),
+    .horizontal  (mode_horizontal),
+    .vertical    (mode_vertical),
+    .length      (mode_length)
+  );
+
+  logic run_cycle;
+  logic code_hit;
+  logic [3:0] code_length;
+
+  assign run_cycle = ~coding | (horizontal_step != 2'd0);
+  assign code_hit = run_cycle ? run_hit : mode_hit;
+  assign code_length = run_cycle ? run_length : mode_length;
+
+  // Reference candidates
+  // During the first cycle of a line the finished line has not yet been copied into the
+  // reference registers, so we read it straight from the line registers.
+  logic [N-1:0] candidate_rise;
+  logic [N-1:0] candidate_fall;
+  logic [N-1:0] opposite;
+  logic [N-1:0] same;
+  logic [N+1:0] mask_now;
+
+  assign candidate_rise = line_turn ? line_rise : reference_rise;
+  assign candidate_fall = line_turn ? line_fall : reference_fall;
+  assign mask_now = {1'b1, mask | {(N+1){line_start}}};
+  assign opposite = (colour ? candidate_fall : candidate_rise) & mask_now[N-1:0];
+  assign same = colour ? candidate_rise : candidate_fall;
+
+  logic [N:0] after_b1;
+  logic [N:0] after_b2;
+
+  iru_decode_reference u_reference (
+    .opposite  (opposite),
+    .same      (same),
+    .after_b1  (after_b1),
+    .after_b2  (after_b2)
+  );
+
+  // Vertical modes
+  // after_b1 is extended with ones past the line end (the imaginary change at N is always
+  // found) and with zeros left of pixel 0.
+  logic [N+4:0] after_b1_wide;
+  logic [6:0][N:0] vertical_mask;
+  logic [6:0] vertical_end;
+  logic [6:0] vertical_error;
+
+  assign after_b1_wide = {4'b1111, after_b1};
+
+  for (genvar v = 0; v < 7; v++) begin : g_vertical
+    localparam int D = v - 3;
+    for (genvar x = 0; x <= N; x++) begin : g_bit
+      if (x - D < 0) begin : g_low
+        assign vertical_mask[v][x] = 1'b0;
+      end else begin : g_shift
+        assign vertical_mask[v][x] = after_b1_wide[x-D];
+      end
+    end
+    assign vertical_end[v] = ~after_b1_wide[N-D];
+  end
+
+  // a1 left of a0: a candidate lies in (a0, a0 + k], or the imaginary b1 does
+  logic [3:1] left_error;
+
+  for (genvar k = 1; k <= 3; k++) begin : g_left
+    logic [N-1:0] near;
+    for (genvar x = 0; x < N; x++) begin : g_bit
+      if (x < k) begin : g_edge
+        assign near[x] = opposite[x];
+      end else begin : g_inner
+        assign near[x] = opposite[x] & ~mask_now[x-k];
+      end
+    end
+    assign left_error[k] = (|near) | ~mask_now[N-k];
+  end
+
+  // a1 past the line end
+  assign vertical_error[0] = left_error[3];
+  assign vertical_error[1] = left_error[2];
+  assign vertical_error[2] = left_error[1];
+  assign vertical_error[3] = 1'b0;
+  assign vertical_error[4] = ~after_b1_wide[N];
+  assign vertical_error[5] = ~after_b1_wide[N-1];
+  assign vertical_error[6] = ~after_b1_wide[N-2];
+
+  // Runs
+  logic [N:0] a0_onehot;
+  logic [POS_BITS-1:0] run_start;
+  logic [POS_BITS:0] run_end;
+  logic [N:0] run_mask;
+  logic run_zero;
+  logic run_error;
+  logic run_line_end;
+
+  assign a0_onehot = mask_now[N+1:1] & ~mask_now[N:0];
+
+  always_comb begin
+    run_start = '0;
+    for (int p = 0; p <= N; p++) begin
+      run_start = run_start | (a0_onehot[p] ? POS_BITS'(p) : '0);
+    end
+  end
+
+  assign run_end = {1'b0, run_start} + (POS_BITS+1)'(run_value);
+
+  // Thermometer of the run end, split into 16-pixel groups
+  localparam int SPANS = N / 16 + 1;
+
+  logic [15:0] low_below;
+  logic [SPANS-1:0] high_below;
+  logic [SPANS-1:0] high_equal;
+
+  assign low_below[0] = 1'b0;
+  assign high_below[0] = 1'b0;
+
+  for (genvar j = 1; j < 16; j++) begin : g_low
+    assign low_below[j] = run_end[3:0] < 4'(j);
+  end
+
+  for (genvar h = 0; h < SPANS; h++) begin : g_high
+    if (h > 0) begin : g_below
+      assign high_below[h] = run_end[POS_BITS:4] < (POS_BITS-3)'(h);
+    end
+    assign high_equal[h] = run_end[POS_BITS:4] == (POS_BITS-3)'(h);
+  end
+
+  for (genvar x = 0; x <= N; x++) begin : g_run_mask
+    assign run_mask[x] = high_below[x/16] | (high_equal[x/16] & low_below[x%16]);
+  end
+
+  // A zero run is legal only as the first run of a line, or as the second run of a
+  // horizontal mode whose first run already reached the line end.
+  assign run_zero = ~run_makeup & (run_value == 8'd0) & ~makeup_seen;
+  assign run_error = (run_end > (POS_BITS+1)'(N)) | (run_zero & ~mask_now[0] & ~(horizontal_step == 2'd2 & a0_onehot[N]));
+  assign run_line_end = ~run_makeup & (~coding | horizontal_step == 2'd2) & (run_end == (POS_BITS+1)'(N));
+
+  // Code outcome
+  logic decode_go;
+  logic lines_full;
+  logic code_error;
+  logic line_end;
+  logic [N:0] mask_next;
+  logic colour_next;
+  logic change_next;
+
+  assign decode_go = state == DECODE & fill >= 6'd12 & ~(line_turn & ~line_ready);
+  assign lines_full = line_turn ? (lines == 8'(N - 1)) : (lines == 8'(N));
+
+  always_comb begin
+    code_error = 1'b0;
+    line_end = 1'b0;
+    mask_next = mask;
+    colour_next = colour;
+    change_next = 1'b0;
+    if (run_cycle) begin
+      mask_next = run_mask;
+      colour_next = colour ^ ~run_makeup;
+      change_next = ~run_makeup;
+      code_error = run_error;
+      line_end = run_line_end;
+    end else if (mode_horizontal) begin
+      mask_next = mask_now[N:0];
+    end else if (mode_pass) begin
+      mask_next = after_b2;
+      code_error = ~after_b2[N];
+    end else begin
+      mask_next = '0;
+      for (int v = 0; v < 7; v++) begin
+        mask_next = mask_next | (mode_vertical[v] ? vertical_mask[v] : '0);
+        code_error = code_error | (mode_vertical[v] & vertical_error[v]);
+        line_end = line_end | (mode_vertical[v] & vertical_end[v]);
+      end
+      colour_next = ~colour;
+      change_next = 1'b1;
+    end
+  end
+
+  // Decode step
+  logic step_code;
+  logic step_eol_start;
+  logic step_error;
+  logic step_line_end;
+
+  assign step_code = decode_go & ~eol_top & code_hit;
+  assign step_eol_start = decode_go & eol_top & line_start;
+  assign step_error = decode_go & ((eol_top & ~line_start) | (~eol_top & ~code_hit) | (step_code & ((line_start & lines_full) | code_error)));
+  assign step_line_end = step_code & line_end & ~step_error;
+
+  // Terminator and search
+  // A third EOL whose last bit is the first bit of a word may be the padding of an EOFB
+  // followed by the next header, so we look at the following 12 bits before taking it.
+  logic term_go;
+  logic term_ambiguous;
+  logic term_found;
+  logic term_rtc;
+  logic term_eofb;
+  logic term_consume_eol;
+  logic term_error;
+
+  assign term_go = (state == TERMINATOR | state == SEARCH) & fill >= 6'd12;
+  assign term_ambiguous = eol_count == 3'd2 & eol_top & fill[3:0] == 4'd11 & ~eol_next;
+
+  always_comb begin
+    term_rtc = 1'b0;
+    term_eofb = 1'b0;
+    term_consume_eol = 1'b0;
+    term_error = 1'b0;
+    if (state == TERMINATOR & coding) begin
+      term_consume_eol = eol_top;
+      term_eofb = eol_top & eol_count == 3'd1;
+      term_error = ~eol_top;
+    end else if (eol_top) begin
+      term_eofb = term_ambiguous;
+      term_consume_eol = ~term_ambiguous;
+      term_rtc = ~term_ambiguous & eol_count == 3'd5;
+    end else begin
+      term_eofb = eol_count >= 3'd2;
+      term_error = state == TERMINATOR & eol_count < 3'd2;
+    end
+  end
+
+  assign term_found = term_go & (term_rtc | term_eofb);
+
+  // Header
+  logic header_here;
+  logic signature_ok;
+  logic header_accept;
+  logic header_discard;
+
+  assign header_here = fill >= 6'd16;
+  assign signature_ok = window[WINDOW-1 -: 4] == HEADER_SIGNATURE;
+  assign tile_start_valid = state == HEADER & header_here & signature_ok & decode_enable;
+  assign tile_start_number = window[WINDOW-9 -: 8];
+  assign tile_start_transform = window[WINDOW-6 -: 3];
+  assign header_accept = tile_start_valid & tile_start_ready;
+  assign header_discard = state == HEADER & header_here & ~signature_ok;
+
+  // Window consumption
+  logic [4:0] consume;
+
+  always_comb begin
+    consume = 5'd0;
+    case (state)
+      HEADER: begin
+        if (header_accept | header_discard) begin
+          consume = 5'd16;
+        end
+      end
+      DECODE: begin
+        if (decode_go & eol_top) begin
+          consume = 5'd12;
+        end else if (decode_go & code_hit) begin
+          consume = {1'b0, code_length};
+        end
+      end
+      TERMINATOR, SEARCH: begin
+        if (term_go & term_consume_eol) begin
+          consume = 5'd12;
+        end else if (term_go & state == SEARCH & ~eol_top & eol_count < 3'd2) begin
+          consume = 5'd1;
+        end
+      end
+      PADDING: consume = {1'b0, fill[3:0]};
+      default: consume = 5'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+      fill <= '0;
+    end else begin
+      window <= window_joined << consume;
+      fill <= fill + (take ? 6'd16 : 6'd0) - 6'(consume);
+    end
+  end
+
+  // Tile outcome
+  logic tile_begin;
+  logic term_good;
+  logic drop_now;
+  logic done_now;
+  logic turn_accept;
+
+  assign tile_begin = header_accept;
+  assign turn_accept = line_turn & line_ready;
+  assign term_good = state == TERMINATOR & lines == 8'(N) & (coding ? term_eofb : term_rtc);
+  assign drop_now = step_error | (state == TERMINATOR & term_go & (term_error | (term_found & ~term_good)));
+  assign done_now = state == DRAIN & ~staging_busy & ~line_turn;
+
+  // Control state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= HEADER;
+      eol_count <= '0;
+      tile_good <= 1'b0;
+    end else begin
+      case (state)
+        HEADER: begin
+          if (tile_begin) begin
+            state <= DECODE;
+            eol_count <= '0;
+            tile_good <= 1'b0;
+          end
+        end
+        DECODE: begin
+          if (step_error) begin
+            state <= SEARCH;
+            eol_count <= {2'b00, eol_top};
+          end else if (step_eol_start) begin
+            state <= TERMINATOR;
+            eol_count <= 3'd1;
+          end
+        end
+        TERMINATOR, SEARCH: begin
+          if (term_go) begin
+            if (term_found) begin
+              state <= PADDING;
+              tile_good <= term_good;
+            end else if (term_error) begin
+              state <= SEARCH;
+            end else if (term_consume_eol) begin
+              eol_count <= eol_count + 3'd1;
+            end else if (state == SEARCH) begin
+              eol_count <= '0;
+            end
+          end
+        end
+        PADDING: state <= tile_good ? DRAIN : HEADER;
+        DRAIN: begin
+          if (done_now) begin
+            state <= HEADER;
+          end
+        end
+        default: state <= HEADER;
+      endcase
+    end
+  end
+
+  // Line state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask <= '0;
+      colour <= 1'b0;
+      line_start <= 1'b0;
+      line_turn <= 1'b0;
+      horizontal_step <= '0;
+      makeup_seen <= 1'b0;
+      changed <= 1'b0;
+      lines <= '0;
+    end else begin
+      changed <= step_code & change_next & ~step_error & ~line_end;
+      if (tile_begin) begin
+        colour <= 1'b0;
+        line_start <= 1'b1;
+        horizontal_step <= '0;
+        makeup_seen <= 1'b0;
+        lines <= '0;
+      end else if (step_code) begin
+        mask <= mask_next;
+        line_start <= line_end;
+        colour <= colour_next & ~line_end;
+        makeup_seen <= run_cycle & run_makeup;
+        if (mode_horizontal & ~run_cycle) begin
+          horizontal_step <= 2'd1;
+        end else if (run_cycle & coding & ~run_makeup) begin
+          horizontal_step <= horizontal_step == 2'd1 ? 2'd2 : 2'd0;
+        end
+      end
+      if (drop_now) begin
+        line_turn <= 1'b0;
+      end else if (step_line_end) begin
+        line_turn <= 1'b1;
+      end else if (turn_accept) begin
+        line_turn <= 1'b0;
+      end
+      if (turn_accept & ~drop_now) begin
+        lines <= lines + 8'd1;
+      end
+    end
+  end
+
+  // Line and reference registers
+  // The change made by a code is written one cycle later from the registered mask, which
+  // still lands before the line is handed over because the last code of a line only
+  // reaches the imaginary change at the line end.
+  logic line_clear;
+  logic line_enable;
+  logic reference_enable;
+  logic line_clock;
+  logic reference_clock;
+  logic [N-1:0] change_onehot;
+
+  assign line_clear = tile_begin | turn_accept;
+  assign line_enable = line_clear | changed;
+  assign reference_enable = line_clear;
+  assign change_onehot = mask[N:1] & ~mask[N-1:0];
+
+  iru_clock_gate u_line_gate (
+    .clk          (clk),
+    .enable       (line_enable),
+    .test_enable  (scan_en),
+    .gated_clk    (line_clock)
+  );
+
+  iru_clock_gate u_reference_gate (
+    .clk          (clk),
+    .enable       (reference_enable),
+    .test_enable  (scan_en),
+    .gated_clk    (reference_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    if (line_clear) begin
+      line_rise <= '0;
+      line_fall <= '0;
+    end else begin
+      line_rise <= line_rise | (colour ? change_onehot : '0);
+      line_fall <= line_fall | (colour ? '0 : change_onehot);
+    end
+  end
+
+  always_ff @(posedge reference_clock) begin
+    if (tile_begin) begin
+      reference_rise <= '0;
+      reference_fall <= '0;
+    end else begin
+      reference_rise <= line_rise;
+      reference_fall <= line_fall;
+    end
+  end
+
+  // Expander link
+  assign line_valid = line_turn;
+  assign line_changes = line_rise | line_fall;
+  assign line_number = lines[LINE_BITS-1:0];
+  assign line_slot = slot;
+
+  // Tile registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coding <= 1'b0;
+      transform <= '0;
+      tile_number <= '0;
+      slot <= '0;
+    end else if (tile_begin) begin
+      coding <= window[WINDOW-5];
+      transform <= tile_start_transform;
+      tile_number <= tile_start_number;
+      slot <= tile_start_slot;
+    end
+  end
+
+  // Interval and counters
+  // The interval opens when a header word with a good signature is at the top of the
+  // window, or is the word being loaded into an empty window.
+  logic interval_open;
+  logic stall;
+  logic [COUNT_BITS-1:0] cycles_next;
+  logic [COUNT_BITS-1:0] stalls_next;
+  logic [COUNT_BITS-1:0] codes_next;
+  logic code_counted;
+
+  assign interval_open = counting | (state == HEADER & ((header_here & signature_ok) | (fill == 6'd0 & rx_word_valid & rx_word[15:12] == HEADER_SIGNATURE)));
+
+  always_comb begin
+    stall = 1'b0;
+    case (state)
+      HEADER: stall = header_here ? ~header_accept : ~take;
+      DECODE, TERMINATOR: stall = fill < 6'd12;
+      default: stall = 1'b0;
+    endcase
+  end
+
+  assign cycles_next = (interval_open & ~stall & ~(&cycles)) ? cycles + 1'b1 : cycles;
+  assign stalls_next = (interval_open & stall & ~(&stalls)) ? stalls + 1'b1 : stalls;
+
+  // The second EOL of an EOFB is not counted, so that EOFB counts as one code.
+  assign code_counted = step_code | step_eol_start | (state == TERMINATOR & term_go & term_consume_eol & ~(coding & eol_count == 3'd1));
+  assign codes_next = (code_counted & ~(&codes)) ? codes + 1'b1 : codes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+      codes <= '0;
+      cycles <= '0;
+      stalls <= '0;
+    end else if (drop_now | done_now) begin
+      counting <= 1'b0;
+      codes <= '0;
+      cycles <= '0;
+      stalls <= '0;
+    end else begin
+      counting <= interval_open;
+      codes <= codes_next;
+      cycles <= cycles_next;
+      stalls <= stalls_next;
+    end
+  end
+
+  // Records and events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      tile_done <= 1'b0;
+      tile_drop <= 1'b0;
+      decode_error <= 1'b0;
+      header_error <= 1'b0;
+      decoder_busy <= 1'b0;
+    end else begin
+      record_valid <= done_now;
+      tile_done <= done_now;
+      tile_drop <= drop_now;
+      decode_error <= drop_now;
+      header_error <= header_discard;
+      decoder_busy <= state != HEADER;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_now) begin
+      record_tile <= tile_number;
+      record_header <= {coding, transform};
+      record_codes <= codes_next;
+      record_lines <= lines;
+      record_cycles <= cycles_next;
+      record_stalls <= stalls_next;
+    end
+  end
+
+endmodule
