@@ -18,6 +18,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The timer counts clocks through a multiplexer whatever its select holds, so the core_clk input of each test
+# clock multiplexer is cut here, where test_mode is 0.
+set_disable_timing -from A1 -to X [get_cells {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -35,6 +39,9 @@ set tx_outputs [get_ports {tx_data[*] tx_valid}]
 set_output_delay -clock tx_clk_out -max 4.5 $tx_outputs
 set_output_delay -clock tx_clk_out -min -1.0 $tx_outputs
 
+# tx_clk_out is the clock of those budgets, not data, so its own pin has no budget.
+set_false_path -to [get_ports tx_clk_out]
+
 # SPI mode 0: the host launches MOSI and chip select on the falling edge and samples MISO on the rising edge.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_clk -clock_fall -max 8.0 $spi_inputs
@@ -48,6 +55,8 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 set async_inputs [get_ports {rst_n tx_stop}]
 set_max_delay -ignore_clock_latency 7.5 -from $async_inputs
 set_false_path -hold -from $async_inputs
+# tx_stop also gets a zero delay on tx_clk, so that its synchronizer's first stage counts as a clocked endpoint.
+set_input_delay -clock tx_clk 0.0 [get_ports tx_stop]
 set async_outputs [get_ports {irq rx_stop}]
 set_max_delay -ignore_clock_latency 7.5 -to $async_outputs
 set_false_path -hold -to $async_outputs

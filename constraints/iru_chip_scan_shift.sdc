@@ -19,6 +19,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # former clock domains are timed on core_clk.
 set_case_analysis 1 [get_ports test_mode]
 
+# The timer counts clocks through a multiplexer whatever its select holds, so the functional clock input of each
+# test clock multiplexer is cut here, where test_mode is 1.
+set_disable_timing -from A0 -to X [get_cells {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell}]
+
+# tx_clk_out forwards tx_clk in this mode too and carries no scan data.
+set_false_path -to [get_ports tx_clk_out]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -157,7 +157,7 @@ Each end of the part keeps a record of every tile that it finishes:
 - CYCLES, the core_clk cycles that the tile took, not counting stall cycles,
 - STALLS, the stall cycles in the same interval.
 
-At the decode end the interval starts in the first cycle after the previous tile's end in which the tile's header word is waiting for the decoder, and ends when both the terminator is decoded and the tile's last block row is written into the store. Stall cycles are those in which the decoder waits for an empty RX FIFO inside the tile, or holds a header while no slot is free. At the encode end the interval starts at the later of the tile being complete in the queue and the cycle after the previous tile's last word entered the TX FIFO, and ends in the cycle that the tile's last word enters the TX FIFO. Stall cycles are those in which the TX FIFO is full.
+At the decode end the interval starts in the first cycle after the previous tile's end in which the tile's header word is waiting for the decoder, and ends when both the terminator is decoded and the tile's last block row is written into the store. Stall cycles are those in which the decoder waits for an empty RX FIFO inside the tile, or holds a header while no slot is free or while DECODE_ENABLE is 0. At the encode end the interval starts at the later of the tile being complete in the queue and the cycle after the previous tile's last word entered the TX FIFO, and ends in the cycle that the tile's last word enters the TX FIFO. Stall cycles are those in which the TX FIFO is full. An encode interval does not start while ENCODE_ENABLE is 0.
 
 The part meets CYCLES <= C + L + 16 at each end for every tile and every transform.
 

@@ -337,6 +337,7 @@ module iru_core
 
   iru_tx_port u_tx_port (
     .tx_clock        (tx_clock),
+    .forward_clock   (tx_clk),
     .tx_rst_n        (tx_rst_n),
     .tx_stop         (tx_stop),
     .tx_data         (tx_data),

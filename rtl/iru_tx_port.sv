@@ -5,6 +5,7 @@
 // clock-to-output is already behind them.
 module iru_tx_port (
   input  logic        tx_clock,
+  input  logic        forward_clock,
   input  logic        tx_rst_n,
   input  logic        tx_stop,
   output logic [15:0] tx_data,
@@ -44,8 +45,9 @@ module iru_tx_port (
   end
 
   // Forwarded clock
+  // It is taken ahead of the test clock multiplexer, so that tx_clk_out stays a copy of tx_clk in every mode.
   iru_clock_delay u_clock_delay (
-    .clk_in  (tx_clock),
+    .clk_in  (forward_clock),
     .clk_out (tx_clk_out)
   );
 
