@@ -70,6 +70,7 @@ module iru_chip (
   logic        irq_core;
   logic        test_mode_core;
   logic        scan_en_core;
+  logic [3:0]  scan_in;
   logic [3:0]  scan_out;
 
   // Pad supply pins are left open here and joined by the flow's global
@@ -107,6 +108,14 @@ module iru_chip (
   // Scan chains leave on the low TX data pads in test mode
   assign tx_data_out[15:4] = tx_data_core[15:4];
   assign tx_data_out[3:0] = test_mode_core ? scan_out : tx_data_core[3:0];
+
+  // Scan chains enter on the low RX data pads in test mode. The gate holds each chain input at 0 outside test
+  // mode, so that no functional path runs from rx_data into a scan input. The flow joins each gate's output to
+  // its chain's head.
+  for (genvar i = 0; i < 4; i++) begin : g_scan_in
+    (* keep *)
+    sg13g2_and2_1 u_gate (.A (rx_data_core[i]), .B (test_mode_core), .X (scan_in[i]));
+  end
 
   // Core supply pads
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_0 ();
@@ -176,7 +185,7 @@ module iru_chip (
     .irq        (irq_core),
     .test_mode  (test_mode_core),
     .scan_en    (scan_en_core),
-    .scan_in    (rx_data_core[3:0]),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 

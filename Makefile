@@ -1,0 +1,144 @@
+# iru_chip implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+export DESIGN_TOP ?= iru_chip
+export DESIGN_JSON ?= design.json
+export BUILD_DIR ?= build/$(DESIGN_TOP)
+export FUNC_SDC ?= constraints/iru_chip_func.sdc
+export NUM_THREADS ?= 4
+export FLOW_DIR := flow
+
+include flow/config.mk
+
+OPENROAD ?= openroad -exit -no_init -threads $(NUM_THREADS)
+OPENROAD_PYTHON ?= openroad -python -exit -no_init -threads $(NUM_THREADS)
+YOSYS ?= yosys
+LOGS := $(BUILD_DIR)/logs
+
+# Runs a tool with its output in a log, and shows the log's end when it fails
+run = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; exit 1; }
+
+SETTINGS := $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' flow/config.mk) DESIGN_TOP FUNC_SDC
+SETTING_VALUES := $(foreach setting,$(SETTINGS),$(setting)=$($(setting)))
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+# Stages in order. A stage NAME has NAME_result, NAME_inputs and NAME_recipe, and later stages are added
+# to the list the same way.
+STAGES := synth floorplan pdn place
+
+synth_result := $(BUILD_DIR)/synth.v
+synth_inputs = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script
+define synth_recipe
+$(call run,$(YOSYS) -c flow/synth.tcl,synth)
+python3 flow/cell_count.py $(BUILD_DIR)/synth.v | tee $(BUILD_DIR)/reports/synth_cells.txt
+endef
+
+floorplan_result := $(BUILD_DIR)/floorplan.odb
+floorplan_inputs = $(synth_result) flow/common.tcl flow/floorplan.tcl flow/pads.tcl flow/floorplan.py
+define floorplan_recipe
+$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+$(call run,$(OPENROAD_PYTHON) flow/floorplan.py,floorplan_macros)
+cat $(BUILD_DIR)/reports/floorplan.txt
+endef
+
+pdn_result := $(BUILD_DIR)/pdn.odb
+pdn_inputs = $(floorplan_result) flow/common.tcl flow/pdn.tcl
+define pdn_recipe
+$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+endef
+
+place_result := $(BUILD_DIR)/place.odb
+place_inputs = $(pdn_result) $(FUNC_SDC) flow/common.tcl flow/scan.py flow/place_global.tcl flow/place.tcl flow/image.tcl
+define place_recipe
+$(call run,$(OPENROAD_PYTHON) flow/scan.py swap,place_scan_swap)
+$(call run,$(OPENROAD) flow/place_global.tcl,place_global)
+$(call run,$(OPENROAD_PYTHON) flow/scan.py stitch,place_scan_stitch)
+$(call run,$(OPENROAD) flow/place.tcl,place)
+if grep -E "\[WARNING STA-[0-9]+\]" $(LOGS)/place.log; then echo "STA warnings in place.log are errors"; exit 1; fi
+cat $(BUILD_DIR)/reports/place_summary.txt
+$(call run,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place IMAGE_NAME=placed $(OPENROAD) flow/image.tcl,place_image)
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: all $(STAGES) clean check-floorplan check-floorplan-selftest FORCE
+all: place
+
+# A stage runs again only when the content of its inputs or of the settings changes, not their dates:
+# its stamp is rewritten only when their hash changes.
+define stage_rules
+$(BUILD_DIR)/.stamp_$(1): $$($(1)_inputs) FORCE | $(LOGS) $(BUILD_DIR)/reports
+	@python3 flow/stamp.py $$@ $$($(1)_inputs) -- $(SETTING_VALUES)
+
+$$($(1)_result): $(BUILD_DIR)/.stamp_$(1)
+	@echo "== $(1)"
+	$$($(1)_recipe)
+
+$(1): $$($(1)_result)
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(LOGS) $(BUILD_DIR)/reports:
+	mkdir -p $@
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(place_result)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(place_result)
+
+# The check must fail on a placed database with one bank flipped
+check-floorplan-selftest: $(place_result)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --damage $(BUILD_DIR)/damaged.odb $(place_result) > $(LOGS)/check_damage.log 2>&1
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/damaged.odb > $(LOGS)/check_selftest.log 2>&1; then \
+	  echo "check_floorplan.py passed a damaged database"; exit 1; \
+	fi
+	grep "FLOORPLAN CHECK FAILED" $(LOGS)/check_selftest.log
+	grep "specified R0 with pins down" $(LOGS)/check_selftest.log
+	echo "check_floorplan.py rejected the damaged database"
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# Checks of every landing, in the order CI runs them. Each step is a target of its own, and a failed step
+# does not stop the others.
+CI_STEPS := model cases store-bench function flow early floorplan
+SIGNOFF_CONFIG := signoff/iru_chip.toml
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "ci-$$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci-$$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model
+
+ci-cases:
+	rm -rf $(BUILD_DIR)/cases
+	python3 model/gen_cases.py --out $(BUILD_DIR)/cases
+	diff -r tests/cases $(BUILD_DIR)/cases
+
+ci-store-bench:
+	bash tests/run_store_tb.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+ci-flow: place
+
+ci-early: $(place_result)
+	signoff run $(SIGNOFF_CONFIG) --early $(place_result)
+
+ci-floorplan: check-floorplan check-floorplan-selftest
+
+# An OpenROAD script of one's own with the flow's settings, for reports and probes
+.PHONY: run-script
+run-script:
+	$(OPENROAD) $(SCRIPT)

@@ -1,0 +1,364 @@
+# Holds a placed iru_chip database to the floorplan and scan targets
+#
+#   openroad -python scripts/check_floorplan.py build/iru_chip/place.odb
+#   openroad -python scripts/check_floorplan.py --damage damaged.odb build/iru_chip/place.odb
+#
+# Settings come from the flow's environment (make exports flow/config.mk).
+import argparse
+import collections
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("--damage", help="write a copy with the top bank flipped, for the self-test")
+arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
+
+required = ["TARGET_UTILIZATION", "KEEPOUT_FRACTION", "BANK_MACRO", "FIFO_MACRO", "BANK_CHANNEL",
+            "SCAN_CHAINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "TRACK_PITCH_X", "TRACK_PITCH_Y",
+            "SYNC_FIRST_STAGE", "PADS_PER_SIDE"]
+missing = [name for name in required if name not in os.environ]
+if missing:
+    sys.exit(f"FLOORPLAN CHECK FAILED\n  flow settings missing from the environment: {' '.join(missing)} (run it through make)")
+env = os.environ
+
+db = odb.dbDatabase.create()
+if odb.read_db(db, arguments.database) is None or db.getChip() is None:
+    sys.exit(f"FLOORPLAN CHECK FAILED\n  cannot read {arguments.database}")
+block = db.getChip().getBlock()
+tech = db.getTech()
+dbu = tech.getDbUnitsPerMicron()
+
+if arguments.damage:
+    top = max((inst for inst in block.getInsts() if inst.getMaster().getName() == env["BANK_MACRO"]),
+              key=lambda inst: inst.getBBox().yMin())
+    box = top.getBBox()
+    top.setPlacementStatus("PLACED")
+    top.setOrient("MX")
+    top.setLocation(box.xMin(), box.yMin())
+    top.setPlacementStatus("FIRM")
+    odb.write_db(db, arguments.damage)
+    print(f"flipped {top.getName()} to MX in {arguments.damage}")
+    sys.exit(0)
+
+failures = []
+notes = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def microns(value):
+    return value / dbu
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+core = block.getCoreArea()
+die = block.getDieArea()
+core_side = core.dx()
+if core.dx() != core.dy() or die.dx() != die.dy():
+    fail(f"die {microns(die.dx())} x {microns(die.dy())} or core {microns(core.dx())} x {microns(core.dy())} is not square")
+
+# Keep-out corner
+keepout_side = float(env["KEEPOUT_FRACTION"]) * core_side
+keepout = odb.Rect(core.xMin(), core.yMin(), core.xMin() + int(keepout_side + 0.5), core.yMin() + int(keepout_side + 0.5))
+hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+covering = [box for box in hard if box.xMin() <= keepout.xMin() and box.yMin() <= keepout.yMin()
+            and box.xMax() >= keepout.xMax() and box.yMax() >= keepout.yMax()]
+if not covering:
+    fail(f"no hard placement blockage covers the {microns(keepout_side):.1f} um keep-out square at the core's southwest corner")
+else:
+    box = covering[0]
+    if box.getDX() != box.getDY() or box.getDX() > keepout_side + 0.01 * core_side:
+        fail(f"keep-out blockage {microns(box.getDX()):.2f} x {microns(box.getDY()):.2f} um is not a square of a fifth of the core side")
+    notes.append(f"keep-out {microns(box.getDX()):.2f} um square, core side {microns(core_side):.2f} um")
+obstructed = collections.defaultdict(list)
+for obstruction in block.getObstructions():
+    box = obstruction.getBBox()
+    obstructed[box.getTechLayer().getName()].append(box)
+for layer in tech.getLayers():
+    if layer.getType() != "ROUTING":
+        continue
+    if not any(box.xMin() <= keepout.xMin() and box.yMin() <= keepout.yMin() and box.xMax() >= keepout.xMax()
+               and box.yMax() >= keepout.yMax() for box in obstructed[layer.getName()]):
+        fail(f"no routing obstruction covers the keep-out on {layer.getName()}")
+inside = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), keepout)]
+if inside:
+    fail(f"{len(inside)} instances lie in the keep-out, first {inside[0]}")
+for row in block.getRows():
+    if overlaps(row.getBBox(), keepout):
+        fail(f"row {row.getName()} runs through the keep-out")
+        break
+for net in block.getNets():
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if overlaps(box, keepout):
+                layer = box.getTechLayer().getName() if box.getTechLayer() else "via"
+                fail(f"{net.getName()} grid shape on {layer} lies in the keep-out")
+                break
+    wire = net.getWire()
+    if wire is not None:
+        for box in wire.getGeometry(False):
+            if overlaps(box, keepout):
+                fail(f"signal net {net.getName()} is routed through the keep-out")
+                break
+
+# Utilization: cells and macros over the core less the keep-out
+cell_area = 0
+macro_area = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight()
+    if master.isBlock():
+        macro_area += area
+    elif master.isCore() and not master.isFiller():
+        cell_area += area
+utilization = (cell_area + macro_area) / (core_side * core_side - keepout_side * keepout_side)
+target = float(env["TARGET_UTILIZATION"])
+notes.append(f"utilization {100 * utilization:.1f}% (cells {cell_area / dbu / dbu:.0f} um2, macros {macro_area / dbu / dbu:.0f} um2), "
+             f"target {100 * target:.0f}%")
+if utilization > target + 0.02:
+    fail(f"utilization {100 * utilization:.1f}% is above the {100 * target:.0f}% target")
+
+# Pads on their sides
+SIDES = {
+    "west": [r"rx_data\[\d+\]", "rx_valid", "rx_clk"],
+    "east": [r"tx_data\[\d+\]", "tx_valid", "tx_clk_out"],
+    "north": ["core_clk", "rst_n", "spi_clk", "spi_cs_n", "spi_mosi", "spi_miso", "irq", "rx_stop", "tx_stop",
+              "tx_clk", "test_mode", "scan_en"],
+    "south": [],
+}
+
+
+def side_of(box):
+    distances = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
+                 "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
+    return min(distances, key=distances.get)
+
+
+def along(box, side):
+    # Position along a side, west to east or south to north
+    return box.xMin() if side in ("north", "south") else box.yMin()
+
+
+pads = [inst for inst in block.getInsts() if inst.getMaster().isPad() and inst.getMaster().getName().startswith("sg13g2_IOPad")]
+by_side = collections.defaultdict(list)
+for inst in pads:
+    by_side[side_of(inst.getBBox())].append(inst)
+for side in SIDES:
+    by_side[side].sort(key=lambda inst: along(inst.getBBox(), side))
+    if len(by_side[side]) != int(env["PADS_PER_SIDE"]):
+        fail(f"{side} side holds {len(by_side[side])} pads")
+
+port_side = {}
+port_pad = {}
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if net is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isPad() and iterm.getInst().getMaster().getName().startswith("sg13g2_IOPad"):
+            port_side[bterm.getName()] = side_of(iterm.getInst().getBBox())
+            port_pad[bterm.getName()] = iterm.getInst()
+for port, side in sorted(port_side.items()):
+    expected = [name for name, patterns in SIDES.items() if any(re.fullmatch(pattern, port) for pattern in patterns)]
+    if not expected:
+        fail(f"port {port} is not in the pinout")
+    elif side != expected[0]:
+        fail(f"port {port} is on the {side} side, specified {expected[0]}")
+if len(port_side) != 48:
+    fail(f"{len(port_side)} signal pads, specified 48")
+
+
+def middle_of(side, clock, data):
+    order = [inst.getName() for inst in by_side[side]]
+    if clock not in port_pad:
+        return
+    position = order.index(port_pad[clock].getName())
+    below = sum(1 for port in data if port in port_pad and order.index(port_pad[port].getName()) < position)
+    if abs(2 * below - len(data)) > 2:
+        fail(f"{clock} has {below} of {len(data)} data pads before it on the {side} side, not the middle")
+
+
+middle_of("west", "rx_clk", [f"rx_data[{bit}]" for bit in range(16)])
+middle_of("east", "tx_clk_out", [f"tx_data[{bit}]" for bit in range(16)])
+north_signals = [inst for inst in by_side["north"] if any(port_pad.get(port) == inst for port in port_pad)]
+if "tx_clk" in port_pad and north_signals and north_signals[-1] != port_pad["tx_clk"]:
+    fail("tx_clk is not the east end of the north signal pads")
+south = by_side["south"]
+reserved = [inst for inst in south if inst.getMaster().getName() == "sg13g2_IOPadAnalog"]
+if len(reserved) != 2 or set(south[:2]) != set(reserved):
+    fail("the two reserved pads are not at the west end of the south side")
+for side, insts in by_side.items():
+    core_pairs = min(sum(1 for inst in insts if inst.getMaster().getName() == "sg13g2_IOPadVdd"),
+                     sum(1 for inst in insts if inst.getMaster().getName() == "sg13g2_IOPadVss"))
+    if core_pairs < 2:
+        fail(f"{side} side has {core_pairs} core supply pairs, at least 2 specified")
+
+# Banks: one column in the middle, four facing pairs back to back, pins toward the channel
+
+
+def pin_side(inst):
+    # Mean height of the signal pins against the macro's centre
+    heights = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        heights.append((box.yMin() + box.yMax()) / 2)
+    box = inst.getBBox()
+    return "down" if sum(heights) / len(heights) < (box.yMin() + box.yMax()) / 2 else "up"
+
+
+banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == env["BANK_MACRO"]),
+               key=lambda inst: -inst.getBBox().yMin())
+if len(banks) != 8:
+    fail(f"{len(banks)} banks of {env['BANK_MACRO']}, 8 specified")
+else:
+    centre = (core.xMin() + core.xMax()) / 2
+    for inst in banks:
+        box = inst.getBBox()
+        if abs((box.xMin() + box.xMax()) / 2 - centre) > 0.02 * core_side:
+            fail(f"bank {inst.getName()} is not in the middle of the core")
+    channel = float(env["BANK_CHANNEL"]) * dbu
+    for pair in range(4):
+        upper, lower = banks[2 * pair], banks[2 * pair + 1]
+        if upper.getOrient() != "R0" or pin_side(upper) != "down":
+            fail(f"upper bank {upper.getName()} of pair {pair} is {upper.getOrient()} with pins {pin_side(upper)}, specified R0 with pins down")
+        if lower.getOrient() != "MX" or pin_side(lower) != "up":
+            fail(f"lower bank {lower.getName()} of pair {pair} is {lower.getOrient()} with pins {pin_side(lower)}, specified MX with pins up")
+        gap = upper.getBBox().yMin() - lower.getBBox().yMax()
+        if abs(gap - channel) > 0.05 * channel:
+            fail(f"channel of pair {pair} is {microns(gap):.1f} um, set to {microns(channel):.1f} um")
+        if pair > 0 and banks[2 * pair - 1].getBBox().yMin() < upper.getBBox().yMax():
+            fail(f"pair {pair} overlaps the pair above")
+    notes.append("banks top to bottom: " + ", ".join(f"{inst.getName()} {inst.getOrient()}" for inst in banks))
+
+fifos = [inst for inst in block.getInsts() if inst.getMaster().getName() == env["FIFO_MACRO"]]
+for inst in fifos:
+    box = inst.getBBox()
+    west = (box.xMin() + box.xMax()) / 2 < (core.xMin() + core.xMax()) / 2
+    name = inst.getName().lower()
+    if ("rx" in name and not west) or ("tx" in name and west):
+        fail(f"FIFO {inst.getName()} is on the wrong side of the core")
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        fail(f"macro {inst.getName()} is not fixed")
+
+# Scan chains from the RX data pads to the TX data pads
+first_stage_patterns = env["SYNC_FIRST_STAGE"].split()
+scan_flops = {inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_sdf", inst.getMaster().getName())}
+
+
+def pad_core_net(port, pin):
+    inst = port_pad.get(port)
+    return inst.findITerm(pin).getNet() if inst else None
+
+
+def scan_load(net):
+    # The next scan input on a net, through the buffers that repair put on it
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            name = iterm.getMTerm().getName()
+            if name == "SCD":
+                return inst, False
+            if name == "D" and inst.getMaster().getName() in (env["LOCKUP_RISE_CELL"], env["LOCKUP_FALL_CELL"]):
+                return inst, True
+            if iterm.isInputSignal() and re.match(r"sg13g2_buf_", inst.getMaster().getName()):
+                nets.append(inst.findITerm("X").getNet())
+    return None, False
+
+
+lengths = []
+chained = set()
+for index in range(int(env["SCAN_CHAINS"])):
+    net = pad_core_net(f"rx_data[{index}]", "p2c")
+    if net is None:
+        fail(f"no rx_data[{index}] pad")
+        continue
+    length = 0
+    last = None
+    while True:
+        inst, is_latch = scan_load(net)
+        if inst is None:
+            break
+        if not is_latch:
+            length += 1
+            last = inst
+            chained.add(inst.getName())
+        net = inst.findITerm("Q").getNet()
+        if net is None or length > len(scan_flops):
+            break
+    lengths.append(length)
+    if last is None:
+        fail(f"chain {index} is missing")
+        continue
+    if any(fnmatch.fnmatch(last.getName(), pattern) for pattern in first_stage_patterns):
+        fail(f"chain {index} ends on a synchronizer's first stage, {last.getName()}")
+    # The tail reaches the tx_data pad through the test multiplexer
+    target = pad_core_net(f"tx_data[{index}]", "c2p")
+    frontier, reached = [net], False
+    for _ in range(6):
+        following = []
+        for item in frontier:
+            if item is None:
+                continue
+            if item == target:
+                reached = True
+            for iterm in item.getITerms():
+                inst = iterm.getInst()
+                if iterm.isInputSignal() and not re.match(r"sg13g2_s?df", inst.getMaster().getName()) and not inst.getMaster().isPad():
+                    following.extend(term.getNet() for term in inst.getITerms() if term.isOutputSignal())
+        frontier = following
+    if not reached:
+        fail(f"chain {index} does not reach tx_data[{index}]")
+if lengths:
+    notes.append(f"scan chains {lengths}, {len(scan_flops)} scan flops")
+    if max(lengths) - min(lengths) > 4:
+        fail(f"scan chains {lengths} are not balanced")
+unchained = scan_flops - chained
+if unchained:
+    fail(f"{len(unchained)} scan flops are in no chain, first {sorted(unchained)[0]}")
+
+# Signal routing on Metal2 to Metal5, on the cells' track grid
+if env["MIN_ROUTING_LAYER"] != "Metal2" or env["MAX_ROUTING_LAYER"] != "Metal5":
+    fail(f"signal routing layers are {env['MIN_ROUTING_LAYER']} to {env['MAX_ROUTING_LAYER']}, specified Metal2 to Metal5")
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    grid = block.findTrackGrid(tech.findLayer(name))
+    if grid is None:
+        fail(f"no tracks on {name}")
+        continue
+    pitches = (grid.getGridPatternX(0)[2] if grid.getNumGridPatternsX() else None,
+               grid.getGridPatternY(0)[2] if grid.getNumGridPatternsY() else None)
+    expected = (int(round(float(env["TRACK_PITCH_X"]) * dbu)), int(round(float(env["TRACK_PITCH_Y"]) * dbu)))
+    if pitches != expected:
+        fail(f"{name} track pitches {pitches}, expected {expected}")
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for box in wire.getGeometry(False):
+        layer = box.getTechLayer()
+        if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+            fail(f"signal net {net.getName()} uses {layer.getName()}")
+            break
+
+for note in notes:
+    print(note)
+if failures:
+    print("FLOORPLAN CHECK FAILED")
+    for failure in failures:
+        print(f"  {failure}")
+    sys.exit(1)
+print("FLOORPLAN CHECK PASSED")
