@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/iru_model.py",
+  "model": "model/stream.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -1,0 +1,112 @@
+# Tile images for the cases and the model tests, drawn from seeded generators.
+
+import math
+
+from coding import span
+
+
+def blank(side):
+    return [0] * side
+
+
+def black(side):
+    return [(1 << side) - 1] * side
+
+
+def single_pixel(side, y=0, x=0):
+    image = blank(side)
+    image[y] |= 1 << x
+    return image
+
+
+def vertical_stripes(side):
+    return [sum(1 << x for x in range(1, side, 2))] * side
+
+
+def alternating_rows(side):
+    return [(1 << side) - 1 if y % 2 == 0 else 0 for y in range(side)]
+
+
+def checkerboard(side, size=1):
+    return [sum(((x // size + y // size) % 2) << x for x in range(side)) for y in range(side)]
+
+
+def noise(side, rng, density):
+    return [sum((rng.random() < density) << x for x in range(side)) for _ in range(side)]
+
+
+def rectangles(side, rng, count):
+    image = blank(side)
+    for _ in range(count):
+        y0, x0 = rng.randrange(side), rng.randrange(side)
+        height, width = rng.randrange(1, side // 3), rng.randrange(1, side // 3)
+        for y in range(y0, min(side, y0 + height)):
+            image[y] ^= span(x0, min(side, x0 + width))
+    return image
+
+
+def _glyph(rng, width, height):
+    rows = [0] * height
+    strokes = rng.randrange(2, 5)
+    for _ in range(strokes):
+        kind = rng.choice(("stem", "bar", "diagonal", "bowl"))
+        if kind == "stem":
+            x = rng.choice((0, width // 2, width - 1))
+            top = rng.choice((0, height // 2))
+            for y in range(top, height):
+                rows[y] |= 1 << x
+        elif kind == "bar":
+            y = rng.choice((0, height // 2, height - 1))
+            rows[y] |= span(0, width)
+        elif kind == "diagonal":
+            for y in range(height):
+                rows[y] |= 1 << (y * (width - 1) // (height - 1))
+        else:
+            for y in range(height // 2, height):
+                edge = y in (height // 2, height - 1)
+                rows[y] |= span(0, width) if edge else 1 | 1 << (width - 1)
+    return rows
+
+
+def text(side, rng, pitch=12, margin=4):
+    """Lines of glyph-like strokes on a white page."""
+    image = blank(side)
+    height = pitch - 4
+    baseline = margin
+    while baseline + height <= side - margin:
+        x = margin + rng.randrange(0, 8)
+        while x + 6 <= side - margin:
+            if rng.random() < 0.15:
+                x += 5
+                continue
+            for y, row in enumerate(_glyph(rng, 5, height)):
+                image[baseline + y] |= row << x
+            x += 6 + rng.randrange(0, 2)
+        baseline += pitch
+    return image
+
+
+def framed_text(side, rng):
+    """Text with a black border, so the first and last lines and columns are black."""
+    image = text(side, rng, margin=6)
+    full = (1 << side) - 1
+    image[0] = full
+    image[-1] = full
+    edges = 1 | 1 << (side - 1)
+    return [line | edges for line in image]
+
+
+def halftone(side, rng, cell=6):
+    """Clustered dots that follow a smooth grey ramp."""
+    phase = rng.random() * math.tau
+    output = []
+    for y in range(side):
+        line = 0
+        for x in range(side):
+            grey = 0.5 + 0.45 * math.sin(phase + 2.0 * math.pi * (x + 0.6 * y) / side)
+            dy = (y % cell) - (cell - 1) / 2
+            dx = (x % cell) - (cell - 1) / 2
+            radius = math.hypot(dx, dy) / (cell / math.sqrt(2))
+            line |= (radius < grey * 0.8) << x
+        output.append(line)
+    return output
