@@ -200,6 +200,9 @@ def _decode_mmr(bits, position, side, progress):
             b1, b2 = reference_pair(reference, reference_changes, a0, color, side)
 
             if mode == "P":
+                # A coder never passes to the line end, because b2 there cannot lie left of a1.
+                if b2 >= side:
+                    raise _Failure(RUN_PAST_END, position)
                 if color == BLACK:
                     line |= span(max(a0, 0), b2)
                 a0 = b2

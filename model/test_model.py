@@ -239,6 +239,10 @@ class DecodeErrors(unittest.TestCase):
     def test_mmr_vertical_past_end(self):
         self.assert_error(self.decode(MODE_CODES["VR1"] + EOFB, MMR), RUN_PAST_END, 0)
 
+    def test_mmr_pass_to_line_end(self):
+        # Against the white first reference both b1 and b2 lie at the line end.
+        self.assert_error(self.decode(MODE_CODES["P"] + EOFB, MMR), RUN_PAST_END, 0)
+
     def test_mmr_horizontal_past_end(self):
         first = MODE_CODES["H"] + bits(run_codes(self.side - 10, WHITE))
         stream = first + bits(run_codes(20, BLACK)) + EOFB
@@ -281,13 +285,11 @@ class DecodeErrors(unittest.TestCase):
         stream = "1" * self.side + EOL + "1" + EOFB
         self.assert_error(self.decode(stream, MMR), BROKEN_TERMINATOR, self.side)
 
-    def test_mmr_pass_to_line_end(self):
-        # A pass with b2 at the line end is accepted, which ends the line in a0's colour.
+    def test_mmr_pass_to_line_end_after_first_line(self):
+        # b1 at 40 and b2 at the line end on the second line
         first = MODE_CODES["H"] + bits(run_codes(40, WHITE)) + bits(run_codes(self.side - 40, BLACK))
         stream = first + MODE_CODES["P"] + "1" * (self.side - 2) + EOFB
-        decoded = self.decode(stream, MMR)
-        self.assertIsNone(decoded.error)
-        self.assertEqual(decoded.image[:2], [sum(1 << x for x in range(40, self.side)), 0])
+        self.assert_error(self.decode(stream, MMR), RUN_PAST_END, len(first))
 
 
 class TerminatorSearch(unittest.TestCase):
