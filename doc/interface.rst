@@ -75,7 +75,7 @@ rx_stop rises while the FIFO has 16 or fewer free words, and falls when more are
 TX port
 -------
 
-The part launches tx_data and tx_valid on the falling edge of tx_clk, and forwards tx_clk on tx_clk_out through a delay, so that the receiver captures them on the rising edge of tx_clk_out. At the pins, data is valid at least 4.5 ns before and 1.0 ns after that edge. tx_valid is high for each word of a tile, and words of a tile may be separated by idle cycles. tx_clk must run continuously.
+The part launches tx_data and tx_valid on the falling edge of tx_clk, and forwards tx_clk on tx_clk_out through a delay, so that the receiver captures them on the rising edge of tx_clk_out. At the pins, data is valid at least 4.5 ns before and 1.0 ns after that edge. tx_valid is high for each word of a tile, and words of a tile may be separated by idle cycles. tx_data holds its last value while tx_valid is low. tx_clk must run continuously.
 
 tx_stop is asynchronous. After it rises at its pin, at most 6 more words are sent, and sending resumes within 6 tx_clk cycles after it falls. Words are never lost or repeated.
 
@@ -104,7 +104,7 @@ Address     Name                   Access Reset        Contents
 0x04        IRQ_STATUS             RW1C   0            Interrupt bits, each cleared by writing 1
 0x05        IRQ_ENABLE             RW     0            One enable for each IRQ_STATUS bit
 0x06        TILES_DECODED          RO     0            Tiles written into the store
-0x07        TILES_ENCODED          RO     0            Tiles sent on the TX port
+0x07        TILES_ENCODED          RO     0            Tiles whose last word entered the TX FIFO
 0x08        DECODE_ERRORS          RO     0            Tiles dropped by the decoder
 0x09        HEADER_ERRORS          RO     0            Words discarded where a header was expected
 0x0A        RX_OVERFLOWS           RO     0            Words lost at a full RX FIFO
@@ -188,7 +188,7 @@ A pop from an empty queue clears the four registers, so VALID reads 0. The host 
 Errors
 ------
 
-The decoder drops a tile on an unknown code (uncompressed mode included), an EOL inside a line, a run or changing element past the line end, a changing element left of the previous one, or a line count other than N. The dropped tile's slot is freed, DECODE_ERRORS counts it and DECODE_ERROR is set. The decoder then searches the code bits for a terminator of either kind, whatever the header said, so that one wrong coding bit costs one tile. Six EOLs in a row are RTC, and two EOLs followed by anything other than an EOL are EOFB. When a terminator itself shows the error (too few lines), the tile ends there and no search is made. After the terminator the rest of its word is padding, and the next word is taken as a header.
+The decoder drops a tile on an unknown code (uncompressed mode included), an EOL inside a line, a run or changing element past the line end, a changing element left of the previous one, or a line count other than N. A makeup code longer than the rest of the line, and a pass mode whose b2 lies at the line end, count as past the line end. A run of length 0 is allowed only as the first white run of an MH line, and in MMR only as the first run of a horizontal mode at the start of a line or as its second run when the first reaches the line end. The dropped tile's slot is freed, DECODE_ERRORS counts it and DECODE_ERROR is set. The decoder then searches the code bits for a terminator of either kind, whatever the header said, so that one wrong coding bit costs one tile. Six EOLs in a row are RTC, and two EOLs followed by anything other than an EOL are EOFB. When a terminator itself shows the error (too few lines), the tile ends there and no search is made. After the terminator the rest of its word is padding, and the next word is taken as a header.
 
 One case needs care. When EOFB ends 11 bits before the end of its word, the zero padding and the first bit of the next header look like a third EOL. Such an EOL, which ends on the first bit of a word, counts towards RTC only if a fourth EOL follows it, and otherwise that word is the header.
 
