@@ -26,7 +26,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DE
 
 # Stages in order. A stage NAME has NAME_result, NAME_inputs and NAME_recipe, and later stages are added
 # to the list the same way.
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place grt_trial
 
 synth_result := $(BUILD_DIR)/synth.v
 synth_inputs = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script
@@ -59,6 +59,15 @@ $(call run,$(OPENROAD) flow/place.tcl,place)
 if grep -E "\[WARNING STA-[0-9]+\]" $(LOGS)/place.log; then echo "STA warnings in place.log are errors"; exit 1; fi
 cat $(BUILD_DIR)/reports/place_summary.txt
 $(call run,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place IMAGE_NAME=placed $(OPENROAD) flow/image.tcl,place_image)
+endef
+
+# Global-route trial for the bank channels: overflow per layer, wires across each channel, congestion picture
+grt_trial_result := $(BUILD_DIR)/reports/grt_trial.txt
+grt_trial_inputs = $(place_result) flow/common.tcl flow/grt_trial.tcl
+define grt_trial_recipe
+$(call run,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/grt_trial.tcl,grt_trial)
+sed -n '/Final congestion report/,/^Total/p' $(LOGS)/grt_trial.log >> $@
+cat $@
 endef
 
 .DELETE_ON_ERROR:

@@ -26,8 +26,13 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_rx_clock_mux.u_cell u_cor
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Board load on every output pad
+# Board load on every output pad, board drive on every input pad
 set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+
+# The reserved analog pads have only a typical view, so they take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_cells {u_pad_reserved_0 u_pad_reserved_1}]
+set_timing_derate -cell_delay -late 1.10 [get_cells {u_pad_reserved_0 u_pad_reserved_1}]
 
 # RX port, source-synchronous on rx_clk
 set rx_inputs [get_ports {rx_data[*] rx_valid}]
@@ -38,9 +43,6 @@ set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 set tx_outputs [get_ports {tx_data[*] tx_valid}]
 set_output_delay -clock tx_clk_out -max 4.5 $tx_outputs
 set_output_delay -clock tx_clk_out -min -1.0 $tx_outputs
-
-# tx_clk_out is the clock of those budgets, not data, so its own pin has no budget.
-set_false_path -to [get_ports tx_clk_out]
 
 # SPI mode 0: the host launches MOSI and chip select on the falling edge and samples MISO on the rising edge.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]

@@ -23,15 +23,17 @@ set_case_analysis 1 [get_ports test_mode]
 # test clock multiplexer is cut here, where test_mode is 1.
 set_disable_timing -from A0 -to X [get_cells {u_core.u_rx_clock_mux.u_cell u_core.u_tx_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell}]
 
-# tx_clk_out forwards tx_clk in this mode too and carries no scan data.
-set_false_path -to [get_ports tx_clk_out]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Board load on every output pad
+# Board load on every output pad, board drive on every input pad
 set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+
+# The reserved analog pads have only a typical view, so they take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_cells {u_pad_reserved_0 u_pad_reserved_1}]
+set_timing_derate -cell_delay -late 1.10 [get_cells {u_pad_reserved_0 u_pad_reserved_1}]
 
 # Tester budget of a quarter cycle each way
 set scan_inputs [get_ports {rx_data[*] rx_valid rst_n tx_stop spi_mosi spi_cs_n scan_en}]

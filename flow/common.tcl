@@ -18,6 +18,20 @@ proc read_timing_libraries {} {
   }
 }
 
+# Functional constraints at the slow corner, 5% OCV on cells and nets, and the repair limits
+# Repair keeps slews under REPAIR_MAX_SLEW and leaves out REPAIR_DONT_USE: against the kit's own 2.5 ns limit it
+# built fanout trees eight sg13g2_buf_1 deep, with slews of up to 1.8 ns.
+proc read_func_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  set derate $::env(OCV_DERATE)
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early [expr {1.0 - $derate}] $kind
+    set_timing_derate -late [expr {1.0 + $derate}] $kind
+  }
+  set_dont_use $::env(REPAIR_DONT_USE)
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+}
+
 proc set_layer_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -75,8 +75,11 @@ export MACRO_STRAP_PITCH ?= 20.0
 # Placement
 export PLACE_DENSITY ?= 0.60
 export SCAN_CHAINS = 4
+export SCAN_CORE_CLOCK = core_clk
+export SCAN_HEAD_CLOCKS = tx_clk spi_clk rx_clk
 export SCAN_BAND ?= 150
 export SYNC_FIRST_STAGE = *first_stage*
-export LOCKUP_RISE_CELL = sg13g2_dllrq_1
-export LOCKUP_FALL_CELL = sg13g2_dlhrq_1
+export LOCKUP_CELL = sg13g2_dllrq_1
 export OCV_DERATE = 0.05
+export REPAIR_MAX_SLEW ?= 0.8
+export REPAIR_DONT_USE = sg13g2_buf_1

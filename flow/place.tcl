@@ -4,23 +4,44 @@ read_timing_libraries
 read_db $build/place_stitched.odb
 connect_all_supplies
 set_layer_parasitics
+read_func_constraints
 set failures {}
 
-# Functional constraints at the slow corner, 5% OCV on cells and nets
-read_sdc $::env(FUNC_SDC)
-set derate $::env(OCV_DERATE)
-foreach kind {-cell_delay -net_delay} {
-  set_timing_derate -early [expr {1.0 - $derate}] $kind
-  set_timing_derate -late [expr {1.0 + $derate}] $kind
+# The timer gives a generated clock no latency behind an ideal master, so the forwarded clock's latency through
+# the delay line and both pads is measured with tx_clk propagated and then set on tx_clk_out alone. The register
+# clocks stay ideal.
+set tx_outputs [get_ports {tx_data[*] tx_valid}]
+proc set_forwarded_clock_latency {outputs} {
+  set clocks [get_clocks {tx_clk tx_clk_out}]
+  unset_clock_latency -source [get_clocks tx_clk_out]
+  set_propagated_clock $clocks
+  set early [expr {1e9 * [[find_timing_paths -path_delay max -to $outputs] target_clk_delay]}]
+  set late [expr {1e9 * [[find_timing_paths -path_delay min -to $outputs] target_clk_delay]}]
+  unset_propagated_clock $clocks
+  set_clock_latency -source -early $early [get_clocks tx_clk_out]
+  set_clock_latency -source -late $late [get_clocks tx_clk_out]
+  return [list $early $late]
 }
 
 # Electrical repair on the global placement, then legal rows
+# Repair leaves nets that case analysis holds constant unbuffered, and scan_en drives every flop, so the test
+# pins are released for it.
+set test_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $test_pins
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_pins
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair
+set_forwarded_clock_latency $tx_outputs
+repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+set tx_latency [set_forwarded_clock_latency $tx_outputs]
 
 # Macros on the manufacturing grid, inside the core, apart from each other
 set block [ord::get_db_block]
@@ -68,12 +89,19 @@ set setup_report [sta::redirect_string_end]
 set report [open $reports/place_check_setup.rpt w]
 puts $report $setup_report
 close $report
+
+# With ideal clocks the forwarded clock's own port counts as an unconstrained endpoint, and only it may.
+set section ""
 foreach line [split $setup_report \n] {
   if {[regexp {^Warning: (.*)$} $line -> message]} {
     puts "check_setup: $message"
-    if {[regexp {unconstrained endpoints|no clock} $message]} {
+    set section $message
+    if {[regexp {unclocked|no clock} $message]} {
       lappend failures "check_setup: $message (see $reports/place_check_setup.rpt)"
     }
+  } elseif {[regexp {unconstrained endpoint} $section] && [regexp {^\s+(\S+)$} $line -> endpoint]
+            && $endpoint != "tx_clk_out"} {
+    lappend failures "check_setup: unconstrained endpoint $endpoint (see $reports/place_check_setup.rpt)"
   }
 }
 
@@ -109,6 +137,21 @@ foreach clock [all_clocks] {
 set line [format "%-12s WNS %8.3f ns  TNS %10.3f ns" all $all_wns $all_tns]
 puts $line
 puts $summary $line
+set line [format "tx_clk_out latency %.3f ns early, %.3f ns late, with ideal register clocks" {*}$tx_latency]
+puts $line
+puts $summary $line
+set cells 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    incr cells
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    }
+  }
+}
+puts $summary [format "standard cells %d, of them %d buffers" $cells $buffers]
 puts $summary [format "cell and macro area %.0f um2, %.1f%% of the rows" [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
 close $summary
 
@@ -117,6 +160,28 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
 write_db $build/place.odb
+
+# Worst core_clk paths by registers and logic depth, buffers and inverters not counted
+set worst [open $reports/place_worst_paths.txt w]
+puts $worst [format "%8s %6s %6s  %s" slack depth cells "start -> end"]
+set paths [find_timing_paths -path_delay max -to [get_clocks core_clk] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $paths 0 9] {
+  set cells -1
+  set depth -1
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell != "" && [get_property $pin direction] == "output"} {
+      incr cells
+      if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+        incr depth
+      }
+    }
+  }
+  puts $worst [format "%8.3f %6d %6d  %s -> %s" [get_property $path slack] $depth $cells \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst
 
 if {[llength $failures]} {
   foreach failure $failures {

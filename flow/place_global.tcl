@@ -3,9 +3,11 @@ source $::env(FLOW_DIR)/common.tcl
 read_timing_libraries
 read_db $build/place_scan.odb
 set_layer_parasitics
+read_func_constraints
 
-# Timing-driven placement stays off: the chains are stitched after this step and the
-# unstitched scan inputs would leave it timing an incomplete netlist.
-global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Timing-driven placement times the netlist with its scan inputs still open. That leaves out only the scan hops,
+# which the stitch by location keeps short. The pads are fixed cells, and -skip_io would switch timing-driven
+# mode off.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 write_db $build/place_global.odb

@@ -1,6 +1,7 @@
 # Scan flops swapped in before placement, chains stitched by location after global placement
 import collections
 import fnmatch
+import itertools
 import os
 import re
 import sys
@@ -20,6 +21,7 @@ SCAN_TWIN = {
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+CLOCK_MUX = re.compile(r"sg13g2_mux2_")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, f"{build}/{'pdn' if step == 'swap' else 'place_global'}.odb")
@@ -45,7 +47,8 @@ def driver(net):
 
 
 def trace(net, through_gates):
-    # Follows a net upstream through buffers and inverters (and clock gates), to the cell that drives it
+    # Follows a net upstream through buffers and inverters (and clock gates and the test clock multiplexers'
+    # functional inputs), to the cell that drives it
     inverted = False
     while net is not None:
         iterm = driver(net)
@@ -60,6 +63,8 @@ def trace(net, through_gates):
             net = inst.findITerm("A").getNet()
         elif through_gates and master in CLOCK_GATES:
             net = inst.findITerm("CLK").getNet()
+        elif through_gates and CLOCK_MUX.match(master):
+            net = inst.findITerm("A0").getNet()
         else:
             return inst.getName(), inst, inverted
     return "undriven", None, inverted
@@ -90,15 +95,25 @@ if step == "swap":
 
 # Stitch
 Flop = collections.namedtuple("Flop", "inst domain edge x y first_stage")
-first_stage_patterns = env["SYNC_FIRST_STAGE"].split()
+
+
+def clock_domain(inst):
+    # Named after the clock port whose pad drives the flop's clock
+    name, source, inverted = trace(inst.findITerm("CLK").getNet(), True)
+    if source is not None and source.getMaster().isPad():
+        bterms = source.findITerm("pad").getNet().getBTerms()
+        if bterms:
+            name = bterms[0].getName()
+    return name, "fall" if inverted else "rise"
+
+
 flops = []
 for inst in block.getInsts():
     if inst.getMaster().getName() not in SCAN_TWIN.values():
         continue
-    domain, _, inverted = trace(inst.findITerm("CLK").getNet(), True)
+    domain, edge = clock_domain(inst)
     box = inst.getBBox()
-    flops.append(Flop(inst, domain, "fall" if inverted else "rise",
-                      (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, False))
+    flops.append(Flop(inst, domain, edge, (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, False))
 domain_of = {flop.inst.getName(): flop.domain for flop in flops}
 
 
@@ -115,9 +130,25 @@ def first_stage(flop):
     return source.getName() in domain_of and domain_of[source.getName()] != flop.domain
 
 
+first_stage_patterns = env["SYNC_FIRST_STAGE"].split()
 flops = [flop._replace(first_stage=first_stage(flop)) for flop in flops]
 
-# Falling-edge flops first, then by domain, each group in a serpentine over bands of the die
+# Chain plan
+# In functional mode each scan hop is a real path, and the constraints bound only crossings between core_clk
+# and one other clock. So chain i starts with the domain of the i-th head clock, falling-edge flops first,
+# and continues with core_clk flops only.
+core_clock = env["SCAN_CORE_CLOCK"]
+head_clocks = env["SCAN_HEAD_CLOCKS"].split()
+chain_count = int(env["SCAN_CHAINS"])
+sizes = collections.Counter(flop.domain for flop in flops)
+unplanned = set(sizes) - set(head_clocks) - {core_clock}
+if unplanned:
+    sys.exit(f"flops of {' '.join(sorted(unplanned))} have no chain")
+if any(flop.domain == core_clock and flop.edge == "fall" for flop in flops):
+    sys.exit(f"falling-edge {core_clock} flops cannot follow another domain in a chain")
+if len(head_clocks) > chain_count:
+    sys.exit(f"{len(head_clocks)} head clocks for {chain_count} chains")
+
 band = int(float(env["SCAN_BAND"]) * dbu)
 
 
@@ -126,20 +157,54 @@ def serpentine(flop):
     return (row, flop.x if row % 2 == 0 else -flop.x)
 
 
-sizes = collections.Counter(flop.domain for flop in flops)
-order = []
-for edge in ("fall", "rise"):
-    for domain in sorted(sizes, key=lambda name: (-sizes[name], name)):
-        group = [flop for flop in flops if flop.edge == edge and flop.domain == domain]
-        order.extend(sorted(group, key=serpentine))
+heads = []
+for clock in head_clocks:
+    group = []
+    for edge in ("fall", "rise"):
+        group.extend(sorted((flop for flop in flops if flop.domain == clock and flop.edge == edge), key=serpentine))
+    heads.append(group)
+heads.extend([] for _ in range(chain_count - len(head_clocks)))
+lengths = [len(flops) // chain_count + (1 if index < len(flops) % chain_count else 0) for index in range(chain_count)]
+core = sorted((flop for flop in flops if flop.domain == core_clock), key=serpentine)
+if any(len(head) > length for head, length in zip(heads, lengths)):
+    sys.exit("a head domain is longer than its chain")
 
-chain_count = int(env["SCAN_CHAINS"])
-chains = []
-start = 0
-for index in range(chain_count):
-    length = len(order) // chain_count + (1 if index < len(order) % chain_count else 0)
-    chains.append(order[start:start + length])
-    start += length
+
+def scan_in_gate(index):
+    inst = block.findInst(f"g_scan_in\\[{index}\\].u_gate")
+    if inst is None:
+        sys.exit(f"no scan input gate g_scan_in[{index}].u_gate")
+    return inst
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# The core serpentine is cut into one run a chain. Each run's order along the serpentine and direction are
+# chosen so that the hop from the head domain's last flop, or from the scan input gate, is shortest.
+entries = [(heads[index][-1].x, heads[index][-1].y) if heads[index] else centre(scan_in_gate(index))
+           for index in range(chain_count)]
+best = None
+for permutation in itertools.permutations(range(chain_count)):
+    start = 0
+    cost = 0
+    runs = {}
+    for index in permutation:
+        run = core[start:start + lengths[index] - len(heads[index])]
+        start += len(run)
+        forward = distance(entries[index], (run[0].x, run[0].y))
+        backward = distance(entries[index], (run[-1].x, run[-1].y))
+        runs[index] = run if forward <= backward else run[::-1]
+        cost += min(forward, backward)
+    if best is None or cost < best[0]:
+        best = (cost, runs)
+chains = [heads[index] + best[1][index] for index in range(chain_count)]
 
 # No chain ends on a synchronizer's first stage
 for chain in chains:
@@ -165,14 +230,14 @@ lockups = 0
 
 
 def lockup(launch, net):
-    # Latch open in the launching flop's inactive phase, so the next domain captures a held bit
+    # Every flop of the kit captures on its CLK pin's rising edge, a falling-edge flop through an inverter,
+    # so the latch is open while that pin is low and the next domain captures a held bit.
     global lockups
-    rising = launch.edge == "rise"
     name = f"scan_lockup_{lockups}"
     lockups += 1
-    latch = odb.dbInst_create(block, db.findMaster(env["LOCKUP_RISE_CELL" if rising else "LOCKUP_FALL_CELL"]), name)
+    latch = odb.dbInst_create(block, db.findMaster(env["LOCKUP_CELL"]), name)
     latch.findITerm("D").connect(net)
-    latch.findITerm("GATE_N" if rising else "GATE").connect(launch.inst.findITerm("CLK").getNet())
+    latch.findITerm("GATE_N").connect(launch.inst.findITerm("CLK").getNet())
     tie = odb.dbInst_create(block, tie_high, f"{name}_tie")
     reset = odb.dbNet_create(block, f"{name}_reset_n")
     tie.findITerm("L_HI").connect(reset)
@@ -210,12 +275,17 @@ def scan_out_tie(index):
 
 report = open(f"{build}/reports/scan_chains.txt", "w")
 for index, chain in enumerate(chains):
-    net = pad_net(f"rx_data[{index}]", "p2c")
+    gate = scan_in_gate(index).findITerm("X")
+    if gate.getNet() is None:
+        gate.connect(odb.dbNet_create(block, f"scan_in_{index}"))
+    net = gate.getNet()
     previous = None
-    crossings = 0
+    crossings = []
     for flop in chain:
         if previous and previous.domain != flop.domain:
-            crossings += 1
+            crossings.append(f"{previous.domain} {previous.edge} to {flop.domain} {flop.edge}")
+            # A falling-edge launch already gives the rising-edge capture half a cycle, and a latch open
+            # while the launching CLK pin is low would open on the capture edge.
             if not (previous.edge == "fall" and flop.edge == "rise"):
                 net = lockup(previous, net)
         flop.inst.findITerm("SCD").connect(net)
@@ -230,12 +300,12 @@ for index, chain in enumerate(chains):
     odb.dbInst_destroy(tie)
     odb.dbNet_destroy(tie_net)
     falling = sum(1 for flop in chain if flop.edge == "fall")
-    line = (f"chain {index}: {len(chain)} flops, {falling} falling-edge at the head, {crossings} domain crossings, "
+    line = (f"chain {index}: {len(chain)} flops, {falling} falling-edge, crossings: {', '.join(crossings) or 'none'}, "
             f"head {chain[0].inst.getName()}, tail {chain[-1].inst.getName()}")
     print(line)
     report.write(line + "\n")
-for domain, count in sorted(sizes.items()):
-    line = f"domain {domain}: {count} flops"
+for (domain, edge), count in sorted(collections.Counter((flop.domain, flop.edge) for flop in flops).items()):
+    line = f"domain {domain} {edge}: {count} flops"
     print(line)
     report.write(line + "\n")
 report.write(f"lockup latches: {lockups}\n")

@@ -20,7 +20,7 @@ arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
 required = ["TARGET_UTILIZATION", "KEEPOUT_FRACTION", "BANK_MACRO", "FIFO_MACRO", "BANK_CHANNEL",
             "SCAN_CHAINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "TRACK_PITCH_X", "TRACK_PITCH_Y",
-            "SYNC_FIRST_STAGE", "PADS_PER_SIDE"]
+            "SYNC_FIRST_STAGE", "PADS_PER_SIDE", "SCAN_CORE_CLOCK", "LOCKUP_CELL"]
 missing = [name for name in required if name not in os.environ]
 if missing:
     sys.exit(f"FLOORPLAN CHECK FAILED\n  flow settings missing from the environment: {' '.join(missing)} (run it through make)")
@@ -253,14 +253,68 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock() and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
         fail(f"macro {inst.getName()} is not fixed")
 
-# Scan chains from the RX data pads to the TX data pads
+# Scan chains from the scan input gates to the TX data pads
 first_stage_patterns = env["SYNC_FIRST_STAGE"].split()
+core_clock = env["SCAN_CORE_CLOCK"]
 scan_flops = {inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_sdf", inst.getMaster().getName())}
 
 
 def pad_core_net(port, pin):
     inst = port_pad.get(port)
     return inst.findITerm(pin).getNet() if inst else None
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def trace(net, through_clock_cells):
+    # Upstream through buffers and inverters, and for clocks through clock gates and the test clock
+    # multiplexers' functional inputs, to the driving cell
+    inverted = False
+    while net is not None:
+        iterm = driver(net)
+        if iterm is None:
+            return None, inverted
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if re.match(r"sg13g2_(buf|dlygate)", master):
+            net = inst.findITerm("A").getNet()
+        elif re.match(r"sg13g2_inv_", master):
+            inverted = not inverted
+            net = inst.findITerm("A").getNet()
+        elif through_clock_cells and master in ("sg13g2_slgcp_1", "sg13g2_lgcp_1"):
+            net = inst.findITerm("CLK").getNet()
+        elif through_clock_cells and re.match(r"sg13g2_mux2_", master):
+            net = inst.findITerm("A0").getNet()
+        else:
+            return inst, inverted
+    return None, inverted
+
+
+pad_ports = {inst.getName(): port for port, inst in port_pad.items()}
+
+
+def clock_of(inst, pin):
+    # Clock port and edge at a flop's or latch's clock pin
+    source, inverted = trace(inst.findITerm(pin).getNet(), True)
+    if source is None:
+        return "undriven", inverted
+    return pad_ports.get(source.getName(), source.getName()), inverted
+
+
+def first_stage(inst, clock):
+    if any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in first_stage_patterns):
+        return True
+    source, _ = trace(inst.findITerm("D").getNet(), False)
+    if source is None:
+        return False
+    if source.getMaster().isPad():
+        return True
+    return source.getName() in scan_flops and clock_of(source, "CLK")[0] != clock
 
 
 def scan_load(net):
@@ -273,7 +327,7 @@ def scan_load(net):
             name = iterm.getMTerm().getName()
             if name == "SCD":
                 return inst, False
-            if name == "D" and inst.getMaster().getName() in (env["LOCKUP_RISE_CELL"], env["LOCKUP_FALL_CELL"]):
+            if name == "D" and inst.getMaster().getName() == env["LOCKUP_CELL"]:
                 return inst, True
             if iterm.isInputSignal() and re.match(r"sg13g2_buf_", inst.getMaster().getName()):
                 nets.append(inst.findITerm("X").getNet())
@@ -283,17 +337,43 @@ def scan_load(net):
 lengths = []
 chained = set()
 for index in range(int(env["SCAN_CHAINS"])):
-    net = pad_core_net(f"rx_data[{index}]", "p2c")
-    if net is None:
-        fail(f"no rx_data[{index}] pad")
+    gate = block.findInst(f"g_scan_in\\[{index}\\].u_gate")
+    if gate is None or gate.findITerm("X").getNet() is None:
+        fail(f"chain {index} has no scan input gate g_scan_in[{index}].u_gate")
+        lengths.append(0)
         continue
+    source, _ = trace(gate.findITerm("A").getNet(), False)
+    if source is None or source != port_pad.get(f"rx_data[{index}]"):
+        fail(f"scan input gate of chain {index} is not fed from rx_data[{index}]")
+    net = gate.findITerm("X").getNet()
     length = 0
     last = None
+    latch = None
     while True:
         inst, is_latch = scan_load(net)
         if inst is None:
             break
-        if not is_latch:
+        if is_latch:
+            if latch is not None:
+                fail(f"chain {index} has two lockup latches in a row at {inst.getName()}")
+            latch = inst
+        else:
+            clock, inverted = clock_of(inst, "CLK")
+            if last is not None:
+                last_clock, last_inverted = clock_of(last, "CLK")
+                if clock != last_clock:
+                    if core_clock not in (clock, last_clock):
+                        fail(f"chain {index} crosses from {last_clock} to {clock} at {inst.getName()}, not through {core_clock}")
+                    # A falling-edge launch into a rising-edge capture needs no latch
+                    if latch is None and not (last_inverted and not inverted):
+                        fail(f"chain {index} crosses from {last_clock} to {clock} at {inst.getName()} without a lockup latch")
+                    if latch is not None and clock_of(latch, "GATE_N") != (last_clock, last_inverted):
+                        fail(f"lockup latch {latch.getName()} of chain {index} is not open while {last.getName()}'s clock pin is low")
+                elif latch is not None:
+                    fail(f"chain {index} has lockup latch {latch.getName()} inside {clock}")
+            elif latch is not None:
+                fail(f"chain {index} begins with lockup latch {latch.getName()}")
+            latch = None
             length += 1
             last = inst
             chained.add(inst.getName())
@@ -304,7 +384,9 @@ for index in range(int(env["SCAN_CHAINS"])):
     if last is None:
         fail(f"chain {index} is missing")
         continue
-    if any(fnmatch.fnmatch(last.getName(), pattern) for pattern in first_stage_patterns):
+    if latch is not None:
+        fail(f"chain {index} ends on lockup latch {latch.getName()}")
+    if first_stage(last, clock_of(last, "CLK")[0]):
         fail(f"chain {index} ends on a synchronizer's first stage, {last.getName()}")
     # The tail reaches the tx_data pad through the test multiplexer
     target = pad_core_net(f"tx_data[{index}]", "c2p")
