@@ -58,7 +58,7 @@ $(call run,$(OPENROAD_PYTHON) flow/scan.py stitch,place_scan_stitch)
 $(call run,$(OPENROAD) flow/place.tcl,place)
 if grep -E "\[WARNING STA-[0-9]+\]" $(LOGS)/place.log; then echo "STA warnings in place.log are errors"; exit 1; fi
 cat $(BUILD_DIR)/reports/place_summary.txt
-$(call run,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place IMAGE_NAME=placed $(OPENROAD) flow/image.tcl,place_image)
+$(call run,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place IMAGE_NAME=placed IMAGE_WIDTH=900 $(OPENROAD) flow/image.tcl,place_image)
 endef
 
 # Global-route trial for the bank channels: overflow per layer, wires across each channel, congestion picture

@@ -41,6 +41,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# Board drive on every input pad
+# The specification names no board driver, so the SDCs model each input as driven by the strongest cell that
+# sign-off allows.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_8"
+
 # Output pads at the board load
 [[timing.macro_pin]]
 name = ["g_tx_data*.u_pad/pad", "u_pad_tx_valid/pad", "u_pad_tx_clk_out/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_rx_stop/pad"]
