@@ -1,0 +1,13 @@
+Runs
+====
+
+Each run is recorded in the file named in the first column. Timing is at the slow corner with 5% OCV, core_clk setup, and ideal register clocks before a clock tree. Area is standard cells and macros.
+
+================================= ======= =============== ========= ========== ========= ======== ===== ================
+Record                            Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (mm2)
+================================= ======= =============== ========= ========== ========= ======== ===== ================
+synth-tile-side.rst               fe69a6d synthesis       n/a       n/a        n/a       n/a      n/a   0.94 (cells)
+place-01-ripple.rst               fe69a6d placement       -45.63    -37,692    not run   not run  n/a   1.78
+place-02-repair.rst               791edc7 placement       -15.93    -18,523    not run   not run  n/a   1.99
+place-03-closed.rst               e2c894f global route    -0.102    -4.58      not run   0        n/a   2.10
+================================= ======= =============== ========= ========== ========= ======== ===== ================
