@@ -138,7 +138,7 @@ ci-store-bench:
 	bash tests/run_store_tb.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-flow: place
 
