@@ -112,7 +112,7 @@ FORCE:
 
 # Checks of every landing, in the order CI runs them. Each step is a target of its own, and a failed step
 # does not stop the others.
-CI_STEPS := model cases store-bench function flow early floorplan
+CI_STEPS := model cases store-bench xcheck function flow early floorplan
 SIGNOFF_CONFIG := signoff/iru_chip.toml
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -136,6 +136,14 @@ ci-cases:
 
 ci-store-bench:
 	bash tests/run_store_tb.sh
+
+ci-xcheck:
+	bash tests/xcheck/run.sh
+
+# Scan shift through every chain of the placed netlist: about 15 minutes in Icarus, so outside CI
+.PHONY: check-scan
+check-scan: $(place_result)
+	bash tests/scan/run.sh
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

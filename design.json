@@ -78,6 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=corners",
+      "+test=changes",
       "+test=malformed",
       "+test=rx_stop",
       "+test=tx_stop",

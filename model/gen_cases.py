@@ -16,7 +16,7 @@ import images
 from codes import BLACK, EOL, MODE_CODES, UNCOMPRESSED_1D, UNCOMPRESSED_2D, WHITE, run_codes
 from coding import EOFB, MH, MMR, RTC_EOLS, encode_mh, encode_mmr, encode_tile
 from params import DEFAULT_TILE_SIDE, Params, package_tile_side
-from store import TRANSFORMS
+from store import TRANSFORMS, transform_image
 from stream import Header, run_stream, tile_stream
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -198,6 +198,33 @@ def malformed(params, rng):
     return case
 
 
+def as_output(image, transform, side):
+    """The input tile that the transform turns into the given output image."""
+    rotation, mirror = TRANSFORMS[transform]
+    for inverse in TRANSFORMS:
+        source = transform_image(image, *inverse, side)
+        if transform_image(source, rotation, mirror, side) == image:
+            return source
+    raise RuntimeError(f"no inverse of transform {transform}")
+
+
+def changes(params, rng):
+    side = params.tile_side
+    case = Case("changes", params)
+
+    # the encoder sees the near changes in every transform
+    for transform in range(8):
+        image = as_output(images.near_changes(side, rng), transform, side)
+        case.tile(image, transform % 2, transform)
+
+    case.tile(images.run_ramp(side), MH, 0)
+
+    # the output's last mode is horizontal, so EOFB follows on its own
+    for transform in (0, 5):
+        case.tile(as_output(images.bottom_bar(side), transform, side), transform % 2, transform)
+    return case
+
+
 def blank(params, rng):
     case = Case("blank", params)
     for index in range(40):
@@ -232,7 +259,7 @@ def short(params, rng):
     return case
 
 
-CASES = (workload, corners, malformed, blank, backpressure, short)
+CASES = (workload, corners, malformed, blank, backpressure, short, changes)
 
 
 # output

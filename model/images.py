@@ -110,3 +110,51 @@ def halftone(side, rng, cell=6):
             line |= (radius < grey * 0.8) << x
         output.append(line)
     return output
+
+
+def _line_of(edges, side):
+    line = 0
+    for start, stop in zip(edges[::2], edges[1::2] + [side]):
+        line |= span(start, stop)
+    return line
+
+
+def near_changes(side, rng):
+    """Line pairs whose changing elements move by -5 to 5 pixels from the line above.
+
+    Every offset meets both colours, and every other pair starts black at column 0 above a line
+    whose first black is 0 to 15 pixels in, so that the vertical-mode limit is met at the left
+    edge too.
+    """
+    image = []
+    for pair in range(side // 2):
+        if pair % 2 == 0:
+            reference = [0]
+            first_offset = (pair // 2) % 16
+        else:
+            reference = [(pair // 2) % 8]
+            first_offset = pair % 11 - 5
+        while True:
+            following = reference[-1] + rng.randrange(16, 24)
+            if following >= side - 5:
+                break
+            reference.append(following)
+        coding = [max(0, reference[0] + first_offset)]
+        for i, column in enumerate(reference[1:], start=1):
+            moved = column + (i + pair) % 11 - 5
+            if moved > coding[-1]:
+                coding.append(moved)
+        image += [_line_of(reference, side), _line_of(coding, side)]
+    return image
+
+
+def run_ramp(side):
+    """Line y is a white run of y pixels and a black run to the end, so MH uses every run length."""
+    return [span(y, side) for y in range(side)]
+
+
+def bottom_bar(side, start=10):
+    """A black bar from column start to the right edge on the last line, which MMR codes in horizontal mode."""
+    image = blank(side)
+    image[-1] = span(start, side)
+    return image

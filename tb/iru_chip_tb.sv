@@ -787,6 +787,20 @@ module iru_chip_tb;
                decode_overhead, encode_overhead);
     endtask
 
+    // Changing elements near b1 in every transform, and every MH run length
+    static task run_changes();
+      load_case("changes");
+      write_reg(CONTROL, BOTH_ENABLED);
+      rx_throttle = 1'b1;
+      rx_enable = 1'b1;
+      pop_all_records(1'b1);
+      wait_tx_done(400_000.0);
+      check_max_overhead(1'b1);
+      expect_counters(tile_count, tile_count, 0, 0, 0);
+      $display("changes: %0d tiles, %0d TX words, overhead %0d decode, %0d encode", tile_count, tx_count,
+               decode_overhead, encode_overhead);
+    endtask
+
     // Bad tiles between good ones
     static task run_malformed();
       logic [31:0] record_bits;
@@ -1368,6 +1382,10 @@ module iru_chip_tb;
       #3000.0;
       write_reg(CONTROL, BOTH_ENABLED);
       #3000.0;
+
+      // Last tile pauses inside its RTC
+      rx_limit = rx_count - 2;
+      #3000.0;
       rx_limit = rx_count;
       wait_tx_done(50_000.0);
 
@@ -1569,6 +1587,7 @@ module iru_chip_tb;
     case (test_name)
       "workload":  steps::run_workload();
       "corners":   steps::run_corners();
+      "changes":   steps::run_changes();
       "malformed": steps::run_malformed();
       "rx_stop":   steps::run_rx_stop();
       "tx_stop":   steps::run_tx_stop();

@@ -1,0 +1,3 @@
+# Placed netlist with the stitched chains, for the scan shift simulation
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)

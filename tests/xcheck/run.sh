@@ -1,0 +1,44 @@
+#!/bin/bash
+# Four-state reset check in Icarus, on the RTL or on a netlist given as the argument
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/xcheck
+libs=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+cd "$root"
+
+# Design: the RTL, elaborated by Yosys into plain Verilog, or the netlist
+if [ $# -ge 1 ]; then
+  design=$(realpath "$1")
+else
+  design=$out/rtl.v
+  files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  yosys -q -l "$out/yosys.log" -p "
+    read_verilog -lib $libs/sg13g2_io/verilog/sg13g2_io.v
+    read_liberty -lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty -lib $libs/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty -lib $libs/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+    read_slang --top iru_chip --ignore-assertions $files
+    hierarchy -check -top iru_chip
+    proc
+    bwmuxmap
+    bmuxmap
+    demuxmap
+    opt_clean
+    write_verilog -noattr $design"
+fi
+
+# Kit models; the SRAMs need FUNCTIONAL for their behavioural cores
+sram=$libs/sg13g2_sram/verilog
+iverilog -g2012 -DFUNCTIONAL -s iru_chip_xcheck_tb -o "$out/xcheck.vvp" \
+  tests/xcheck/iru_chip_xcheck_tb.sv "$design" \
+  "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$libs/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$libs/sg13g2_io/verilog/sg13g2_io.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
+  > "$out/iverilog.log" 2>&1 || { grep -v "sorry: ifnone" "$out/iverilog.log" | head -20; exit 1; }
+
+timeout 1200 vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1 || true
+grep "XCHECK" "$out/xcheck.log" || echo "XCHECK FAIL: the simulation printed no verdict, see $out/xcheck.log"
+grep -q "^XCHECK PASS" "$out/xcheck.log" && ! grep -q "XCHECK FAIL" "$out/xcheck.log"
