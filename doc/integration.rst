@@ -195,7 +195,7 @@ rx_data[3:0]     Scan in, chain i on rx_data[i]
 tx_data[3:0]     Scan out, chain i on tx_data[i]
 ================ ==================================================================
 
-The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those clock pins can be held low. The part is timed for scan inputs that change up to 10 ns after a rising edge of core_clk and for scan outputs strobed up to 10 ns before the next one. The chain lengths, and so the shift time of a pattern at 40 ns a bit, are known after stitching (measured in runs/, see the status table in the README).
+The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those clock pins can be held low. The part is timed for scan inputs that change up to 10 ns after a rising edge of core_clk and for scan outputs strobed up to 10 ns before the next one. Each chain holds 2,522 flops after stitching (placement of commit e2c894f), so a pattern shifts in about 101 us at 40 ns a bit. Chains 0 and 1 begin with the falling-edge TX and SPI output registers. A head flop on the falling edge takes a scan input that changed 0 to 10 ns after the rising edge in the same cycle, so a tester that drives in that window sees these two chains one cycle shorter than their flop count. A tester that changes the inputs in the low phase of core_clk sees every chain at its flop count, which is how the project's scan shift simulation drives them.
 
 Open items
 ----------
