@@ -2,8 +2,9 @@
 // RX FIFO words, and turns MH runs or MMR modes into the changing elements of each line.
 // We keep a0 as a thermometer mask (bit x set when x lies right of a0), so that the b1/b2
 // search of the reference line is one prefix scan and every mode lands back in the mask
-// without a binary adder in the loop. Finished lines go to the expander and become the
-// reference in the same cycle, and errors drop the tile and start a bit-serial terminator search.
+// without a binary adder in the loop. A line becomes the reference in the cycle of its last
+// code and then goes to the expander, and errors drop the tile and start a bit-serial
+// terminator search.
 module iru_decoder
   import iru_pkg::*;
 #(
@@ -69,11 +70,14 @@ module iru_decoder
 
   logic [N:0] mask;
   logic colour;
+  logic white;
   logic line_start;
+  logic inside_line;
   logic line_turn;
   logic [1:0] horizontal_step;
   logic makeup_seen;
-  logic changed;
+  logic change_rise;
+  logic change_fall;
 
   logic [N-1:0] line_rise;
   logic [N-1:0] line_fall;
@@ -151,20 +155,20 @@ module iru_decoder
   assign code_hit = run_cycle ? run_hit : mode_hit;
   assign code_length = run_cycle ? run_length : mode_length;
 
-  // Reference candidates
-  // During the first cycle of a line the finished line has not yet been copied into the
-  // reference registers, so we read it straight from the line registers.
-  logic [N-1:0] candidate_rise;
-  logic [N-1:0] candidate_fall;
+  // Reference changes
+  // white and inside_line are inverted copies of colour and line_start that take half of
+  // their loads each. Synthesis merges equal flops but not inverted ones.
+  localparam int HALF = N / 2;
+
   logic [N-1:0] opposite;
   logic [N-1:0] same;
   logic [N+1:0] mask_now;
 
-  assign candidate_rise = line_turn ? line_rise : reference_rise;
-  assign candidate_fall = line_turn ? line_fall : reference_fall;
-  assign mask_now = {1'b1, mask | {(N+1){line_start}}};
-  assign opposite = (colour ? candidate_fall : candidate_rise) & mask_now[N-1:0];
-  assign same = colour ? candidate_rise : candidate_fall;
+  assign mask_now[HALF-1:0] = mask[HALF-1:0] | {HALF{line_start}};
+  assign mask_now[N:HALF] = mask[N:HALF] | {(N+1-HALF){~inside_line}};
+  assign mask_now[N+1] = 1'b1;
+  assign opposite = (white ? reference_rise : reference_fall) & mask_now[N-1:0];
+  assign same = colour ? reference_rise : reference_fall;
 
   logic [N:0] after_b1;
   logic [N:0] after_b2;
@@ -438,17 +442,17 @@ module iru_decoder
         HEADER: begin
           if (tile_begin) begin
             state <= DECODE;
-            eol_count <= '0;
             tile_good <= 1'b0;
           end
         end
         DECODE: begin
+          // The count only matters once DECODE is left, on an error or on the first EOL, and
+          // both start it from eol_top, so we load it every cycle to keep step_error off it.
+          eol_count <= {2'b00, eol_top};
           if (step_error) begin
             state <= SEARCH;
-            eol_count <= {2'b00, eol_top};
           end else if (step_eol_start) begin
             state <= TERMINATOR;
-            eol_count <= 3'd1;
           end
         end
         TERMINATOR, SEARCH: begin
@@ -481,24 +485,34 @@ module iru_decoder
     if (!rst_n) begin
       mask <= '0;
       colour <= 1'b0;
+      white <= 1'b1;
       line_start <= 1'b0;
+      inside_line <= 1'b1;
       line_turn <= 1'b0;
       horizontal_step <= '0;
       makeup_seen <= 1'b0;
-      changed <= 1'b0;
+      change_rise <= 1'b0;
+      change_fall <= 1'b0;
       lines <= '0;
     end else begin
-      changed <= step_code & change_next & ~step_error & ~line_end;
+      // A change left pending by an erroneous code only reaches the line registers of a
+      // dropped tile, which the next header clears.
+      change_rise <= step_code & change_next & ~line_end & colour_next;
+      change_fall <= step_code & change_next & ~line_end & ~colour_next;
       if (tile_begin) begin
         colour <= 1'b0;
+        white <= 1'b1;
         line_start <= 1'b1;
+        inside_line <= 1'b0;
         horizontal_step <= '0;
         makeup_seen <= 1'b0;
         lines <= '0;
       end else if (step_code) begin
         mask <= mask_next;
         line_start <= line_end;
+        inside_line <= ~line_end;
         colour <= colour_next & ~line_end;
+        white <= ~colour_next | line_end;
         makeup_seen <= run_cycle & run_makeup;
         if (mode_horizontal & ~run_cycle) begin
           horizontal_step <= 2'd1;
@@ -513,7 +527,9 @@ module iru_decoder
       end else if (turn_accept) begin
         line_turn <= 1'b0;
       end
-      if (turn_accept & ~drop_now) begin
+      // A line handed over in the cycle of a drop may still be counted, as the count is
+      // not read again before the next header clears it.
+      if (turn_accept) begin
         lines <= lines + 8'd1;
       end
     end
@@ -522,18 +538,27 @@ module iru_decoder
   // Line and reference registers
   // The change made by a code is written one cycle later from the registered mask, which
   // still lands before the line is handed over because the last code of a line only
-  // reaches the imaginary change at the line end.
+  // reaches the imaginary change at the line end. The reference takes the line's next
+  // value in the cycle of its last code, so the first code of the next line reads the
+  // reference alone. An error in that cycle may leave a wrong reference, which the next
+  // header clears.
   logic line_clear;
+  logic line_finish;
   logic line_enable;
   logic reference_enable;
   logic line_clock;
   logic reference_clock;
   logic [N-1:0] change_onehot;
+  logic [N-1:0] line_rise_next;
+  logic [N-1:0] line_fall_next;
 
   assign line_clear = tile_begin | turn_accept;
-  assign line_enable = line_clear | changed;
-  assign reference_enable = line_clear;
+  assign line_finish = step_code & line_end;
+  assign line_enable = line_clear | change_rise | change_fall;
+  assign reference_enable = tile_begin | line_finish;
   assign change_onehot = mask[N:1] & ~mask[N-1:0];
+  assign line_rise_next = line_clear ? '0 : line_rise | (change_rise ? change_onehot : '0);
+  assign line_fall_next = line_clear ? '0 : line_fall | (change_fall ? change_onehot : '0);
 
   iru_clock_gate u_line_gate (
     .clk          (clk),
@@ -550,23 +575,13 @@ module iru_decoder
   );
 
   always_ff @(posedge line_clock) begin
-    if (line_clear) begin
-      line_rise <= '0;
-      line_fall <= '0;
-    end else begin
-      line_rise <= line_rise | (colour ? change_onehot : '0);
-      line_fall <= line_fall | (colour ? '0 : change_onehot);
-    end
+    line_rise <= line_rise_next;
+    line_fall <= line_fall_next;
   end
 
   always_ff @(posedge reference_clock) begin
-    if (tile_begin) begin
-      reference_rise <= '0;
-      reference_fall <= '0;
-    end else begin
-      reference_rise <= line_rise;
-      reference_fall <= line_fall;
-    end
+    reference_rise <= line_rise_next;
+    reference_fall <= line_fall_next;
   end
 
   // Expander link
@@ -592,13 +607,22 @@ module iru_decoder
 
   // Interval and counters
   // The interval opens when a header word with a good signature is at the top of the
-  // window, or is the word being loaded into an empty window.
+  // window, or is the word being loaded into an empty window. Each counter takes its
+  // increment one cycle late from a step register, so that the decode loop and the slot
+  // grant only drive single flops. A drop clears the counters one cycle late from
+  // tile_drop. Nothing reads them in that cycle, and the next interval opens two cycles
+  // after the drop at the earliest.
   logic interval_open;
   logic stall;
-  logic [COUNT_BITS-1:0] cycles_next;
-  logic [COUNT_BITS-1:0] stalls_next;
-  logic [COUNT_BITS-1:0] codes_next;
   logic code_counted;
+  logic cycle_step;
+  logic stall_step;
+  logic code_step;
+  logic [COUNT_BITS-1:0] cycles_settled;
+  logic [COUNT_BITS-1:0] stalls_settled;
+  logic [COUNT_BITS-1:0] codes_settled;
+  logic [COUNT_BITS:0] cycles_sum;
+  logic [COUNT_BITS-1:0] cycles_final;
 
   assign interval_open = counting | (state == HEADER & ((header_here & signature_ok) | (fill == 6'd0 & rx_word_valid & rx_word[15:12] == HEADER_SIGNATURE)));
 
@@ -611,29 +635,44 @@ module iru_decoder
     endcase
   end
 
-  assign cycles_next = (interval_open & ~stall & ~(&cycles)) ? cycles + 1'b1 : cycles;
-  assign stalls_next = (interval_open & stall & ~(&stalls)) ? stalls + 1'b1 : stalls;
-
   // The second EOL of an EOFB is not counted, so that EOFB counts as one code.
   assign code_counted = step_code | step_eol_start | (state == TERMINATOR & term_go & term_consume_eol & ~(coding & eol_count == 3'd1));
-  assign codes_next = (code_counted & ~(&codes)) ? codes + 1'b1 : codes;
+
+  assign cycles_settled = (cycle_step & ~(&cycles)) ? cycles + 1'b1 : cycles;
+  assign stalls_settled = (stall_step & ~(&stalls)) ? stalls + 1'b1 : stalls;
+  assign codes_settled = (code_step & ~(&codes)) ? codes + 1'b1 : codes;
+
+  // The done cycle is a DRAIN cycle, which never stalls or takes a code and where the
+  // interval is open exactly when counting is set, so the record adds both the pending
+  // step and counting to the cycle count in one saturating sum.
+  assign cycles_sum = {1'b0, cycles} + (COUNT_BITS+1)'({cycle_step & counting, cycle_step ^ counting});
+  assign cycles_final = cycles_sum[COUNT_BITS] ? '1 : cycles_sum[COUNT_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counting <= 1'b0;
+      cycle_step <= 1'b0;
+      stall_step <= 1'b0;
+      code_step <= 1'b0;
       codes <= '0;
       cycles <= '0;
       stalls <= '0;
-    end else if (drop_now | done_now) begin
+    end else if (tile_drop | done_now) begin
       counting <= 1'b0;
+      cycle_step <= 1'b0;
+      stall_step <= 1'b0;
+      code_step <= 1'b0;
       codes <= '0;
       cycles <= '0;
       stalls <= '0;
     end else begin
       counting <= interval_open;
-      codes <= codes_next;
-      cycles <= cycles_next;
-      stalls <= stalls_next;
+      cycle_step <= interval_open & ~stall;
+      stall_step <= interval_open & stall;
+      code_step <= code_counted;
+      codes <= codes_settled;
+      cycles <= cycles_settled;
+      stalls <= stalls_settled;
     end
   end
 
@@ -660,10 +699,10 @@ module iru_decoder
     if (done_now) begin
       record_tile <= tile_number;
       record_header <= {coding, transform};
-      record_codes <= codes_next;
+      record_codes <= codes_settled;
       record_lines <= lines;
-      record_cycles <= cycles_next;
-      record_stalls <= stalls_next;
+      record_cycles <= cycles_final;
+      record_stalls <= stalls_settled;
     end
   end
 
