@@ -8,24 +8,24 @@ The placed chip (2.93 mm die): the bank column of four facing pairs in the middl
 
 ## Status
 
-**Not signed off.** The design is placed, with timing at placement close to met. Clock trees, routing, the GDS and the full sign-off run are the next work. The figures below come from commit e2c894f (RTL and flow) unless a row names another run.
+**Not signed off.** The design is placed, with timing at placement close to met. Clock trees, routing, the GDS and the full sign-off run are the next work. The figures below come from commit b111aa2 (runs/place-04-decoder.rst) unless a row names another run.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.102 ns, TNS -4.58 ns (ideal clocks) | placement | open, no clock tree yet |
+| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.034 ns, TNS -0.034 ns (ideal clocks) | placement | open: no clock tree yet, and both coding loops have almost no margin |
 | Hold 50 ps at slow and fast corners | not measured | | open |
-| RX input 4.0 ns max, 1.0 ns min from rx_clk | rx_clk WNS +3.98 ns (setup) | placement | hold not measured |
-| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | +1.22 ns setup with the forwarded clock's latency | placement | hold not measured |
-| SPI input 8 ns, output 9 ns | spi_clk WNS +4.53 ns | placement | open |
+| RX input 4.0 ns max, 1.0 ns min from rx_clk | rx_clk WNS +4.02 ns (setup) | placement | hold not measured |
+| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | +1.44 ns setup with the forwarded clock's latency, register clocks ideal | placement | open: the clock tree moves the window, hold not measured |
+| SPI input 8 ns, output 9 ns | spi_clk WNS +4.70 ns | placement | open |
 | C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload | met in RTL simulation |
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks | tests/iru_store_tb.sv | met |
-| About 30,000 cells (ceiling 60,000) | 49,372 logic cells after synthesis | runs/synth-tile-side.rst | above the estimate, under the ceiling |
-| Starting utilization 46% | 45.7% planned, 44.8% placed (core less keep-out) | floorplan, placement | met |
+| About 30,000 cells (ceiling 60,000) | 48,887 logic cells after synthesis (TILE_SIDE 128, chosen by count in runs/synth-tile-side.rst) | synthesis | above the estimate, under the ceiling |
+| Starting utilization 46% | 45.6% planned (core less keep-out) | floorplan | met |
 | Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py | met at placement |
 | Static IR drop 2% per rail | not measured | | open |
 | DRC, LVS, antennas, seal ring and fill | not run | | open |
 
-Sign-off checks that pass today: lock, design, bench (nine runs) and mutants, with `signoff run signoff/iru_chip.toml --only lock,design,bench,mutants`, and the early constraint checks on the placed database. Everything else is listed in signoff/pending.
+Sign-off checks that pass today: lock, design, bench (ten runs), coverage (99.6% of lines, 98.7% of branches) and mutants (26 of 30, 18 of 20 in control logic), with `signoff run signoff/iru_chip.toml --only lock,design,bench,coverage,mutants`, and the early constraint checks (sdc, constrained, exceptions) on the placed database. The project's own four-state check passes on the RTL and the synthesized netlist, and the scan shift simulation passes through all four chains (2,522 flops each) of the placed netlist. Everything else is listed in signoff/pending. Sign-off timing is flat timing, because the chip is one level.
 
 ## Building and testing
 
@@ -33,7 +33,8 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command. Runs the model tests, checks that the committed bench cases are current, runs the store latency bench, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check with its self-test |
+| `make ci` | The test command. Runs the model tests, checks that the committed bench cases are current, runs the store latency bench and the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check with its self-test |
+| `make check-scan` | Scan shift simulation through every chain of the placed netlist (about 15 minutes) |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/iru_chip/` |
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
