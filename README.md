@@ -4,7 +4,7 @@ Monadnock-IRU is a bi-level image rotation coprocessor for copiers. It takes 128
 
 ![Placed chip](runs/placed.png)
 
-The placed chip (2.93 mm die): the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
+The placed chip of placement 4 (commit b111aa2, 2.93 mm die): the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
 
 ## Status
 
