@@ -217,6 +217,15 @@ def changes(params, rng):
         image = as_output(images.near_changes(side, rng), transform, side)
         case.tile(image, transform % 2, transform)
 
+    # pass modes of both colours at every column, at the decoder and at the encoder
+    for transform in (0, 3):
+        case.tile(images.pass_gaps(side), MMR, transform)
+    for transform in (2, 5):
+        case.tile(as_output(images.pass_gaps(side), transform, side), MH, transform)
+
+    for index, image in enumerate(images.pass_then_horizontal(side)):
+        case.tile(image, MMR, 4 * index)
+
     case.tile(images.run_ramp(side), MH, 0)
 
     # the output's last mode is horizontal, so EOFB follows on its own

@@ -148,6 +148,55 @@ def near_changes(side, rng):
     return image
 
 
+def pass_gaps(side):
+    """Line pairs that code as pass modes in both colours at every column.
+
+    The upper line of a pair is one colour with short gaps of the other, eight gaps a line 16 pixels
+    apart, and the lower line is the upper line's colour throughout, so each gap is passed over. Gap
+    starts step through every column, and gaps are one and two pixels wide.
+    """
+    image = []
+    full = (1 << side) - 1
+    for pair in range(side // 2):
+        colour = pair % 2
+        offset = (pair // 2) % 16
+        width = 1 + (pair // 32) % 2
+        gaps = 0
+        for start in range(offset, side - width, 16):
+            gaps |= span(start, start + width)
+        if colour:
+            image += [full & ~gaps, full]
+        else:
+            image += [gaps, 0]
+    return image
+
+
+def pass_then_horizontal(side):
+    """Tiles of line pairs in which a pass over a gap at every column is followed by a horizontal mode.
+
+    The upper line of a pair is one colour with a gap of the other three pixels wide, and the lower
+    line keeps the upper line's colour 10 pixels past the gap before it changes. The lower line
+    codes as a pass over the gap and then a horizontal mode whose first run starts at the gap's end,
+    so a decoder that ends the pass anywhere inside the gap gets the run in the wrong place.
+    """
+    full = (1 << side) - 1
+    pairs = []
+    for colour in (0, 1):
+        for start in range(0, side - 18, 2):
+            gap = span(start, start + 3)
+            change = start + 13
+            if colour:
+                pairs.append([full & ~gap, span(0, change)])
+            else:
+                pairs.append([gap, span(change, side)])
+    tiles = []
+    per_tile = side // 2
+    for first in range(0, len(pairs), per_tile):
+        lines = [line for pair in pairs[first:first + per_tile] for line in pair]
+        tiles.append(lines + [0] * (side - len(lines)))
+    return tiles
+
+
 def run_ramp(side):
     """Line y is a white run of y pixels and a black run to the end, so MH uses every run length."""
     return [span(y, side) for y in range(side)]

@@ -794,7 +794,7 @@ module iru_chip_tb;
       rx_throttle = 1'b1;
       rx_enable = 1'b1;
       pop_all_records(1'b1);
-      wait_tx_done(400_000.0);
+      wait_tx_done(900_000.0);
       check_max_overhead(1'b1);
       expect_counters(tile_count, tile_count, 0, 0, 0);
       $display("changes: %0d tiles, %0d TX words, overhead %0d decode, %0d encode", tile_count, tx_count,
@@ -1571,6 +1571,7 @@ module iru_chip_tb;
       "tx_stop":   watchdog_ns = 1_500_000.0;
       "reset_mid": watchdog_ns = 1_000_000.0;
       "records":   watchdog_ns = 1_000_000.0;
+      "changes":   watchdog_ns = 1_000_000.0;
       default:     watchdog_ns = 400_000.0;
     endcase
 
