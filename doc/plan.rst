@@ -64,7 +64,7 @@ Record queue bits, both ends              5,888    1,472    552
 
 Sides between these values would make B a non-multiple of 8, and then a bank would need B x ceil(B/8) words a tile, which loses queue slots (136 would hold 5 tiles where the store has room for 7). Note that the record queues grow as the tile side shrinks. At N = 64 they cost more flops than the staging.
 
-The cells are counted at the first synthesis at all three sides, and ``TILE_SIDE`` is set to the side whose count comes nearest 30,000 cells. The counts decide it (measured in runs/, see the status table in the README). The printer controller's tiling must match the side that is built. CONFIG reports it, and a tile with the wrong line length or line count is dropped with an error.
+The cells are counted at the first synthesis at all three sides, and ``TILE_SIDE`` is set to the side whose count comes nearest 30,000 cells. The first synthesis gave 52,243 logic cells at 64, 49,394 at 128 and 59,482 at 192 (pads, macros, buffers and ties left out), so ``TILE_SIDE`` is 128. At 64 the 32-deep record queues and the larger slot state outweigh the smaller staging. The printer controller's tiling must match the side that is built. CONFIG reports it, and a tile with the wrong line length or line count is dropped with an error.
 
 Tile store
 ----------
@@ -195,7 +195,7 @@ Register into the TX FIFO                                     1
 Total                                                         10 at N = 128, 11 at N = 192
 ============================================================= ============================
 
-The top-level testbench checks the bound on every record and reports the largest CYCLES - C - L at each end (measured in runs/, see the status table in the README).
+The top-level testbench checks the bound on every record and reports the largest CYCLES - C - L at each end. In the workload run of commit b111aa2 these are -122 cycles at the decode end and 8 at the encode end.
 
 Clocks and modes
 ----------------
@@ -376,16 +376,16 @@ The ring has 22 pads of 80 um on each side, so a pad row needs 1,760 um. The row
 
 The ten macros take 8 x 93,181 + 2 x 57,521 = 860,485 um\ :sup:`2`. For the cells we plan about 0.8 mm\ :sup:`2`: 30,000 cells with their flops as scan flops (sg13g2_sdfrbpq_1, 16.8 x 3.78 um, about 64 um\ :sup:`2`), and 17.5% for the clock tree and repair. The keep-out corner is (s/5)\ :sup:`2`, so 0.46 x 0.96 s\ :sup:`2` = 1.66 mm\ :sup:`2` gives s = 1.94 mm, and utilization sets the core.
 
-The floorplan script rounds the core side up to a multiple of 30.24 um (63 sites and 8 rows) and puts the core 360 um in from the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad and 40 um), also rounded to 30.24 um. With 0.8 mm\ :sup:`2` of cells this gives a core of 1,965.6 um, a die of 2,691.4 um and a keep-out of 393.1 um. These are estimates until the cell area of the real netlist is known (measured in runs/, see the status table in the README).
+The floorplan script rounds the core side up to a multiple of 30.24 um (63 sites and 8 rows) and puts the core 360 um in from the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad and 40 um), also rounded to 30.24 um. With 0.8 mm\ :sup:`2` of cells this gives a core of 1,965.6 um, a die of 2,691.4 um and a keep-out of 393.1 um. The real netlist is larger. With 0.94 mm\ :sup:`2` of cells at synthesis and the scan and repair allowances, the core is 2,207.5 um, the die 2,933.3 um and the keep-out 441.5 um (runs/place-04-decoder.rst). The pad ring alone would give a core of 1,795 um, so utilization sets the size.
 
 Bank column
 ~~~~~~~~~~~
 
 The eight banks stand in one column in the middle of the core, as four facing pairs stacked back to back. Pair p holds banks 2p and 2p+1. In each pair the upper bank is placed in R0 with its pins down, the lower bank in MX with its pins up, and a horizontal channel runs between them. Nothing crosses a bank vertically, because the macros block Metal1 to Metal4 and Metal5 is horizontal, so all signals reach a channel through one of its ends.
 
-A channel faces two pin edges of 346 pins each. It holds both banks' read data registers (128 flops), the request fan-out, the hold delay cells of about 150 SRAM inputs and the tie cells, about 3,200 um of cells. We plan 180 um a channel: about 80 um beside each pin edge for the pin escapes, the 40 um placement halo included, and about 20 um between them for five rows of 784 um (3,920 um of row). A channel then has 428 tracks on each of Metal3 and Metal5 through its mouths, for about 280 wires (128 write data, 128 read data, the requests). The column is 8 x 118.78 + 4 x 180 = 1,670 um high and 784 um wide, which leaves about 590 um on each side of it in a 1,966 um core. The channel width is set by a global-route trial before the floorplan is frozen, by the overflow at the channel mouths (measured in runs/, see the status table in the README).
+A channel faces two pin edges of 346 pins each. It holds both banks' read data registers (128 flops), the request fan-out, the hold delay cells of about 150 SRAM inputs and the tie cells, about 3,200 um of cells. We plan 180 um a channel: about 80 um beside each pin edge for the pin escapes, the 40 um placement halo included, and about 20 um between them for five rows of 784 um (3,920 um of row). A channel then has 428 tracks on each of Metal3 and Metal5 through its mouths, for about 280 wires (128 write data, 128 read data, the requests). The column is 8 x 118.78 + 4 x 180 = 1,670 um high and 784 um wide, which leaves about 590 um on each side of it in a 1,966 um core. The channel width is set by a global-route trial before the floorplan is frozen, by the overflow at the channel mouths. The trial on placement 3 had no overflow on any layer, and the busiest mouth (channel 2 east) used 447 of its 579 tracks, so the channels stay at 180 um (runs/place-03-closed.rst).
 
-The store controller sits at the west side of the column at mid-height, beside the write crossbar. Each pair's copy of the request register sits at the west mouth of its channel, about 390 um from the address pins of both banks, which lie near the middle of the pin edge. The write data reaches the channels from the west, and the read data leaves them to the east, which follows the data flow from the west pads to the east pads. The placed slack of the request and read data paths of each bank, and the read latency measured at each bank by the store unit bench, are tabled in runs/ (measured in runs/, see the status table in the README).
+The store controller sits at the west side of the column at mid-height, beside the write crossbar. Each pair's copy of the request register sits at the west mouth of its channel, about 390 um from the address pins of both banks, which lie near the middle of the pin edge. The write data reaches the channels from the west, and the read data leaves them to the east, which follows the data flow from the west pads to the east pads. The store unit bench measures the read latency at every bank, and it is 4 cycles at each. The placed slack of each bank's request and read data paths is to be tabled from the routed database.
 
 Regions
 ~~~~~~~
@@ -404,7 +404,7 @@ Power grid
 
 The core ring is on TopMetal1 and TopMetal2, 10 um wide a net with 2 um spacing, 4.5 um outside the core, and is joined to the core supply pads. Stripes of 4 um at a 75.6 um pitch run on both top metals across the core. The Metal1 follow-pins are joined directly to the TopMetal1 stripes through via stacks. Each SRAM gets a macro grid of Metal5 straps, 2 um wide at a 20 um pitch, across its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), joined up to the top metals. Over a bank the straps take about 36 of the 282 Metal5 tracks. No stripe enters the keep-out corner. The I/O supplies run in the pad ring by abutment.
 
-Static IR drop must stay within 2% of each rail, with the supply pads as the only sources. The chip is one flat level, so the whole 2% belongs to this grid. The ring, the pad connections and the vias next to them are held to the DC current limits of the technology LEF by a project script. The widths and pitches above are the starting settings, and the IR-drop run decides whether they change (measured in runs/, see the status table in the README).
+Static IR drop must stay within 2% of each rail, with the supply pads as the only sources. The chip is one flat level, so the whole 2% belongs to this grid. The ring, the pad connections and the vias next to them are held to the DC current limits of the technology LEF by a project script. The widths and pitches above are the starting settings, and the IR-drop run decides whether they change. That run has not been made yet.
 
 Scan
 ----
@@ -413,7 +413,7 @@ The design is full scan with four chains, balanced and stitched by location afte
 
 In scan_shift every flop runs on core_clk through ``iru_clock_mux``. The former domains still have their own clock trees, so a chain crosses from one tree to another only behind a lockup latch (sg13g2_dllrq_1 after a rising-edge flop, sg13g2_dlhrq_1 after a falling-edge one). The falling-edge flops (the TX output registers and the spi_miso flop) sit at the chain heads. The clock gates (``iru_clock_gate``, a latch gate with a test enable) cover each staging half, the reference and coding lines, and the queue state. Their test enable is scan_en, so the gated clocks run during shift.
 
-Shift runs at 25 MHz with a tester budget of a quarter cycle (10 ns) each way at the pins. The chain lengths are known after stitching (measured in runs/, see the status table in the README). A scan shift simulation shifts 0101 patterns through every chain with rst_n high and checks each chain's length and content.
+Shift runs at 25 MHz with a tester budget of a quarter cycle (10 ns) each way at the pins. After stitching each of the four chains holds 2,522 to 2,524 flops. A scan shift simulation shifts 0101 patterns through every chain with rst_n high and checks each chain's length and content.
 
 Pads
 ----
