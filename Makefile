@@ -70,6 +70,9 @@ sed -n '/Final congestion report/,/^Total/p' $(LOGS)/grt_trial.log >> $@
 cat $@
 endef
 
+# Clock tree, routing, fill and stream-out
+include flow/backend.mk
+
 .DELETE_ON_ERROR:
 .PHONY: all $(STAGES) clean check-floorplan check-floorplan-selftest FORCE
 all: place

@@ -1,0 +1,114 @@
+# Global route, timing and antenna repair, fill, detailed route
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend.tcl
+read_mode $build/cts.odb func slow
+set block [ord::get_db_block]
+
+# Diodes at the SRAMs
+# The SRAM abstracts carry no antenna data, so check_antennas cannot see a long net into an SRAM input or out of
+# an SRAM output. Every SRAM input and every gate that an SRAM drives gets a diode beside it, except inputs held
+# by a tie cell, whose own diffusion sits beside the pin.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+connect_all_supplies
+detailed_placement
+check_placement -verbose
+
+# Global route
+# Metal2 and Metal3 carry most pin access, and the detailed router converges faster when the global router
+# leaves them room.
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Repair on global-route parasitics, in func at the slow corner, where setup binds. Hold at the fast corner and in
+# scan_shift was repaired on the tree, and the final reports check it.
+estimate_parasitics -global_routing
+set_repair_dont_use
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+
+# Fill before detailed routing, which then routes around it
+filler_placement $::env(FILL_CELLS)
+connect_all_supplies
+check_placement -verbose
+
+# Detailed route, and antenna repair on the routed nets
+set_thread_count $::env(ROUTE_THREADS)
+proc route_detail {} {
+  global reports
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+route_detail
+set rounds 0
+while {[set antennas [check_antennas -report_file $reports/route_antennas.rpt]] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp
+  filler_placement $::env(FILL_CELLS)
+  connect_all_supplies
+  route_detail
+  incr rounds
+}
+
+# Summary
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set summary [open $reports/route_summary.txt w]
+puts $summary "global route overflow 0"
+puts $summary [format "worst slack at global route: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
+puts $summary "SRAM diodes $diodes, hold cells [llength [get_cells -quiet hold*]]"
+puts $summary "router DRC markers $markers"
+puts $summary "antenna violations $antennas after $rounds repair rounds"
+puts $summary [format "cell and macro area %.0f um2, %.1f%% of the rows" [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
+close $summary
+
+write_db $build/route.odb
