@@ -8,12 +8,13 @@ The placed chip of placement 4 (commit b111aa2, 2.93 mm die): the bank column of
 
 ## Status
 
-**Not signed off.** The design is placed, with timing at placement close to met. Clock trees, routing, the GDS and the full sign-off run are the next work. The figures below come from commit b111aa2 (runs/place-04-decoder.rst) unless a row names another run.
+**Not signed off.** The design is placed, with timing at placement close to met, and the back-end stages (clock tree, routing, fill, GDS) exist and have run on earlier databases. Routing the current RTL, the GDS checks and the full sign-off run are the next work. The figures below come from commit b111aa2 (runs/place-04-decoder.rst) unless a row names another run.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
 | core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.034 ns, TNS -0.034 ns (ideal clocks) | placement | open: no clock tree yet, and both coding loops have almost no margin |
-| Hold 50 ps at slow and fast corners | not measured | | open |
+| Hold 50 ps at slow and fast corners | +0.030 ns at both corners in both modes after the first clock tree, with 2,950 hold cells | runs/cts-01-first-tree.rst (placement 3) | open: not on the routed database |
+| core_clk setup after the clock tree | -0.178 ns func, -1.281 ns scan_shift at the slow corner | runs/cts-01-first-tree.rst | open |
 | RX input 4.0 ns max, 1.0 ns min from rx_clk | rx_clk WNS +4.02 ns (setup) | placement | hold not measured |
 | TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | +1.44 ns setup with the forwarded clock's latency, register clocks ideal | placement | open: the clock tree moves the window, hold not measured |
 | SPI input 8 ns, output 9 ns | spi_clk WNS +4.70 ns | placement | open |
@@ -36,6 +37,7 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make ci` | The test command. Runs the model tests, checks that the committed bench cases are current, runs the store latency bench and the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check with its self-test |
 | `make check-scan` | Scan shift simulation through every chain of the placed netlist (about 15 minutes) |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/iru_chip/` |
+| `make finish` | Clock trees, repair, routing, fill and the GDS with seal ring and metal fill (`make cts`, `make route` for the stages on their own) |
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
