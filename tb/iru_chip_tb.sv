@@ -666,7 +666,7 @@ module iru_chip_tb;
       end
     endtask
 
-    // Traffic helpers
+    // Traffic tasks
     static task wait_tx_done(input real limit_ns);
       real start;
       start = $realtime;
@@ -710,7 +710,7 @@ module iru_chip_tb;
       end
     endtask
 
-    // Polling helpers
+    // Polling tasks
     static task wait_complete_tiles(input int tiles, input real limit_ns);
       logic [31:0] status;
       real start;
