@@ -12,7 +12,7 @@ The placed chip of placement 4 (commit b111aa2, 2.93 mm die): the bank column of
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.034 ns, TNS -0.034 ns (ideal clocks) | placement | open: no clock tree yet, and both coding loops have almost no margin |
+| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.034 ns, TNS -0.034 ns (ideal clocks) | placement | open: both coding loops have almost no margin |
 | Hold 50 ps at slow and fast corners | +0.030 ns at both corners in both modes after the first clock tree, with 2,950 hold cells | runs/cts-01-first-tree.rst (placement 3) | open: not on the routed database |
 | core_clk setup after the clock tree | -0.178 ns func, -1.281 ns scan_shift at the slow corner | runs/cts-01-first-tree.rst | open |
 | RX input 4.0 ns max, 1.0 ns min from rx_clk | rx_clk WNS +4.02 ns (setup) | placement | hold not measured |
@@ -26,7 +26,7 @@ The placed chip of placement 4 (commit b111aa2, 2.93 mm die): the bank column of
 | Static IR drop 2% per rail | not measured | | open |
 | DRC, LVS, antennas, seal ring and fill | not run | | open |
 
-Sign-off checks that pass today: lock, design, bench (ten runs), coverage (99.6% of lines, 98.7% of branches) and mutants (26 of 30, 18 of 20 in control logic), with `signoff run signoff/iru_chip.toml --only lock,design,bench,coverage,mutants`, and the early constraint checks (sdc, constrained, exceptions) on the placed database. The project's own four-state check passes on the RTL and the synthesized netlist, and the scan shift simulation passes through all four chains (2,522 flops each) of the placed netlist. Everything else is listed in signoff/pending. Sign-off timing is flat timing, because the chip is one level.
+Sign-off checks that pass today: lock, design, bench (ten runs), coverage (99.6% of lines, 98.7% of branches) and mutants (26 of 30, 18 of 20 in control logic), with `signoff run signoff/iru_chip.toml --only lock,design,bench,coverage,mutants`, and the early constraint checks (sdc, constrained, exceptions) on the placed database. The project's own four-state check passes on the RTL and the synthesized netlist, and the scan shift simulation passes through all four chains (2,522 flops each) of the netlist of placement 3 (commit e2c894f). Everything else is listed in signoff/pending. Sign-off timing is flat timing, because the chip is one level.
 
 ## Building and testing
 
