@@ -8,7 +8,7 @@ export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(SRAM_DIR)/lib/$(FIFO_MACRO)_fast_1p32V_m55C.lib
 
 # Repair and routing
-export HOLD_MARGIN ?= 0.03
+export HOLD_MARGIN ?= 0.05
 export ROUTE_THREADS ?= 8
 # Plain fill only, because the kit's decap cells can break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

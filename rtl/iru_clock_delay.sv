@@ -4,9 +4,9 @@ module iru_clock_delay (
   output logic clk_out
 );
 
-  // Each cell is about 0.6 ns at the slow corner. The count is set from the
+  // Each cell is about 0.69 ns at the slow corner and 0.30 ns at the fast one. The count is set from the
   // TX output timing, and the flow must not remove or resize these cells.
-  localparam int STAGES = 4;
+  localparam int STAGES = 7;
 
   logic [STAGES:0] tap;
 
