@@ -162,3 +162,46 @@ ci-floorplan: check-floorplan check-floorplan-selftest
 .PHONY: run-script
 run-script:
 	$(OPENROAD) $(SCRIPT)
+
+# Sign-off of the final chip: every check of the signoff command, then the project's own checks. All of them run,
+# and the target fails when the command's verdict is FAIL or an own check fails.
+OWN_CHECKS := scan xcheck floorplan banks banks-selftest current
+FINAL_NETLIST := $(BUILD_DIR)/final.v
+.PHONY: signoff $(addprefix own-,$(OWN_CHECKS))
+
+signoff: $(finish_result)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	tail -60 $(LOGS)/signoff.log; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own-$$check"; \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; status=1; else echo "own checks passed"; fi; \
+	exit $$status
+
+own-scan: $(finish_result)
+	SCAN_BUILD=$(abspath build/scan_final) bash tests/scan/run.sh $(FINAL_NETLIST)
+
+own-xcheck: $(finish_result)
+	bash tests/xcheck/run.sh $(FINAL_NETLIST)
+
+own-floorplan: $(finish_result)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb
+
+own-banks: $(finish_result)
+	bash scripts/check_banks.sh
+
+# The check must fail when core_clk is too short for the 5.2 ns SRAM read
+own-banks-selftest: $(finish_result)
+	if BUILD_DIR=$(BUILD_DIR)/banks_selftest BANKS_ODB=$(BUILD_DIR)/final.odb BANKS_PERIOD=4.0 bash scripts/check_banks.sh; then \
+	  echo "check_banks passed at a 4.0 ns core_clk"; exit 1; \
+	fi
+	grep -E "BANK CHECK FAILED: bank [0-7] read setup slack -" $(BUILD_DIR)/banks_selftest/logs/check_banks.log
+
+# Current density of the core ring, pad connections and their vias against the technology LEF's
+# DCCURRENTDENSITY, from the ir check's per-segment currents. The script is not written yet, so the check fails.
+own-current:
+	@echo "own-current FAILED: no current density script yet (needs the ir check's files in build/signoff/$(DESIGN_TOP)/ir)"
+	@exit 1

@@ -109,10 +109,12 @@ foreach pass {1 2} {
     # A multiplexer's latency below counts from its functional input, the one that is timed here.
     set reference [expr {[[$branch getMTerm] getName] == "A1" ? [$inst findITerm A0] : $branch}]
     set wanted [expr {$target - ([mean_arrival $sinks] - [pin_arrival $reference])}]
-    # In scan mode the TX pad registers launch on the falling edge of core_clk, and pad and board load leave them
-    # less than 4 ns of clock latency within the tester's strobe. The TX multiplexer's test input therefore goes
-    # as near the root as a net with room allows, and hold repair covers the few capture paths into the core.
-    if {[$inst getName] == "u_core.u_tx_clock_mux.u_cell" && [[$branch getMTerm] getName] == "A1"} {
+    # In scan mode the TX and MISO pad registers launch on the falling edge of core_clk, and pad and board load
+    # leave them less than 4 ns of clock latency within the tester's strobe. The test inputs of the TX and SPI
+    # multiplexers therefore go as near the root as a net with room allows, and hold repair covers the few
+    # capture paths into the core.
+    if {[$inst getName] in {u_core.u_tx_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell}
+        && [[$branch getMTerm] getName] == "A1"} {
       set wanted 0.0
     }
     lassign [$inst getLocation] x y

@@ -58,14 +58,15 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on global-route parasitics, in func at the slow corner, where setup binds. Hold at the fast corner and in
 # scan_shift was repaired on the tree, and the final reports check it.
+# Incremental global routing under repair_timing stopped with an edge usage of 65535 (GRT-0228, an underflow),
+# so the repaired placement is routed again from the start.
 estimate_parasitics -global_routing
 set_repair_dont_use
-global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
@@ -103,6 +104,7 @@ if {[file exists $reports/route_drc.rpt]} {
   close $file
 }
 set summary [open $reports/route_summary.txt w]
+# global_route stops with an error on overflow
 puts $summary "global route overflow 0"
 puts $summary [format "worst slack at global route: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
 puts $summary "SRAM diodes $diodes, hold cells [llength [get_cells -quiet hold*]]"

@@ -12,4 +12,5 @@ place-02-repair.rst               791edc7 placement       -15.93    -18,523    n
 place-03-closed.rst               e2c894f global route    -0.102    -4.58      not run   0        n/a   2.10
 place-04-decoder.rst              b111aa2 placement       -0.034    -0.034     not run   not run  n/a   2.07
 cts-01-first-tree.rst             9d24ef5 clock tree      -0.178    -8.27      +0.030    0        n/a   2.30
+cts-02-tx-window.rst              74f6e51 clock tree      -0.278    -1.17      +0.049    0        n/a   2.27
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

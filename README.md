@@ -8,15 +8,15 @@ The placed chip of placement 4 (commit b111aa2, 2.93 mm die): the bank column of
 
 ## Status
 
-**Not signed off.** The design is placed, with timing at placement close to met, and the back-end stages (clock tree, routing, fill, GDS) exist and have run on earlier databases. Routing the current RTL, the GDS checks and the full sign-off run are the next work. The figures below come from commit b111aa2 (runs/place-04-decoder.rst) unless a row names another run.
+**Not signed off.** The current RTL has been placed and given its clock trees, and its global route has no overflow. Detailed routing, the GDS, the GDS checks and the whole sign-off run (`make signoff`) have not yet run on it. The figures below come from commit b111aa2 (runs/place-04-decoder.rst) or commit 74f6e51 (runs/cts-02-tx-window.rst), as each row names.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
 | core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS -0.034 ns, TNS -0.034 ns (ideal clocks) | placement | open: both coding loops have almost no margin |
-| Hold 50 ps at slow and fast corners | +0.030 ns at both corners in both modes after the first clock tree, with 2,950 hold cells | runs/cts-01-first-tree.rst (placement 3) | open: not on the routed database |
-| core_clk setup after the clock tree | -0.178 ns func, -1.281 ns scan_shift at the slow corner | runs/cts-01-first-tree.rst | open |
+| Hold 50 ps at slow and fast corners | +0.049 ns at both corners in both modes after the clock tree, with 3,496 hold cells | runs/cts-02-tx-window.rst | open: not on the routed database |
+| core_clk setup after the clock tree | -0.278 ns func (11 endpoints), -0.775 ns scan_shift (spi_miso) at the slow corner | runs/cts-02-tx-window.rst | open |
 | RX input 4.0 ns max, 1.0 ns min from rx_clk | rx_clk WNS +4.02 ns (setup) | placement | hold not measured |
-| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | +1.44 ns setup with the forwarded clock's latency, register clocks ideal | placement | open: the clock tree moves the window, hold not measured |
+| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | +0.666 / +1.011 ns slow, +0.389 / +2.427 ns fast, after the clock tree (7-cell delay line) | runs/cts-02-tx-window.rst | open: not on the routed database |
 | SPI input 8 ns, output 9 ns | spi_clk WNS +4.70 ns | placement | open |
 | C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload | met in RTL simulation |
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks | tests/iru_store_tb.sv | met |
@@ -38,6 +38,7 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make check-scan` | Scan shift simulation through every chain of the placed netlist (about 15 minutes) |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/iru_chip/` |
 | `make finish` | Clock trees, repair, routing, fill and the GDS with seal ring and metal fill (`make cts`, `make route` for the stages on their own) |
+| `make signoff` | Builds the GDS if needed, runs `signoff run signoff/iru_chip.toml` with every check, then the project's own checks: scan shift and four-state simulations of the final netlist, the floorplan check on the final database, the bank path check (`scripts/check_banks.sh`) with its self-test, and the current density check, which fails until its script exists |
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
