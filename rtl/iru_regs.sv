@@ -89,6 +89,9 @@ module iru_regs
   logic                   write_toggle_synced;
   logic                   write_toggle_seen;
   logic                   write_strobe;
+  logic                   command_valid;
+  logic [6:0]             command_address;
+  logic [6:0]             command_data;
   logic                   read_request_synced;
   logic                   read_copy;
 
@@ -149,19 +152,35 @@ module iru_regs
 
   assign write_strobe = write_toggle_synced ^ write_toggle_seen;
 
+  // The SPI address and data are copied into core_clk flops before they are decoded, so that the only logic on
+  // the crossing is the capture enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_address <= '0;
+      command_data <= '0;
+    end else begin
+      command_valid <= write_strobe;
+      if (write_strobe) begin
+        command_address <= write_address;
+        command_data <= write_data;
+      end
+    end
+  end
+
   // Control and interrupt enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_enable <= 1'b0;
       encode_enable <= 1'b0;
       irq_enable <= '0;
-    end else if (write_strobe) begin
-      if (write_address == ADDRESS_CONTROL) begin
-        decode_enable <= write_data[0];
-        encode_enable <= write_data[1];
+    end else if (command_valid) begin
+      if (command_address == ADDRESS_CONTROL) begin
+        decode_enable <= command_data[0];
+        encode_enable <= command_data[1];
       end
-      if (write_address == ADDRESS_IRQ_ENABLE) begin
-        irq_enable <= write_data[IRQ_BITS-1:0];
+      if (command_address == ADDRESS_IRQ_ENABLE) begin
+        irq_enable <= command_data[IRQ_BITS-1:0];
       end
     end
   end
@@ -172,11 +191,11 @@ module iru_regs
     encode_pop = 1'b0;
     decode_clear_max = 1'b0;
     encode_clear_max = 1'b0;
-    if (write_strobe && write_address == ADDRESS_RECORD_CONTROL) begin
-      decode_pop = write_data[0];
-      encode_pop = write_data[1];
-      decode_clear_max = write_data[2];
-      encode_clear_max = write_data[3];
+    if (command_valid && command_address == ADDRESS_RECORD_CONTROL) begin
+      decode_pop = command_data[0];
+      encode_pop = command_data[1];
+      decode_clear_max = command_data[2];
+      encode_clear_max = command_data[3];
     end
   end
 
@@ -207,8 +226,8 @@ module iru_regs
 
   always_comb begin
     irq_clear = '0;
-    if (write_strobe && write_address == ADDRESS_IRQ_STATUS) begin
-      irq_clear = write_data[IRQ_BITS-1:0];
+    if (command_valid && command_address == ADDRESS_IRQ_STATUS) begin
+      irq_clear = command_data[IRQ_BITS-1:0];
     end
   end
 
