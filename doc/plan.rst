@@ -299,7 +299,7 @@ A lost RX word can occur at most once an rx_clk cycle, so each level of its togg
 
 An SPI write is taken by copying the held address and data into core_clk flops in the cycle of the synchronized toggle, and decoded from that copy one cycle later. The crossing then ends at the copy's enable, with no address decoding on it. The write takes effect 4 to 5 core_clk cycles after its last data bit, inside the 8 cycles that the interface allows.
 
-An SPI read has a turnaround byte between the command and the data. The request toggle flips at the last address bit, and the core copies the addressed register into the holding register within 4 core_clk cycles (30 ns). The shift register loads it at the end of the turnaround byte, 8 spi_clk periods (320 ns at 25 MHz) after the last address bit, so the data has long been stable.
+An SPI read has a turnaround byte between the command and the data. The request toggle flips at the last address bit, and the core copies the address into core_clk flops and then the addressed register into the holding register, within 5 core_clk cycles (37.5 ns). The shift register loads it at the end of the turnaround byte, 8 spi_clk periods (320 ns at 25 MHz) after the last address bit, so the data has long been stable.
 
 An SPI write loads the address and the 32 data bits into holding flops at the last data bit and flips a toggle. Up to 3 core_clk cycles pass through the synchronizer, and 2 more detect the flip and write the register, which is within the 8 cycles that the interface allows. The next write cannot change the holding flops for 40 spi_clk periods.
 

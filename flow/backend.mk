@@ -36,7 +36,7 @@ cts_result := $(BUILD_DIR)/cts.odb
 cts_inputs = $(place_result) $(FUNC_SDC) $(SCAN_SHIFT_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl
 define cts_recipe
 $(call run,/usr/bin/time -v $(OPENROAD) flow/cts.tcl,cts)
-from=cts_tree; for scene in func_slow func_fast scan_shift_slow scan_shift_fast; do \
+from=cts_tree; for scene in func_slow func scan_shift_slow scan_shift_fast; do \
   $(call run,env REPAIR_SCENE=$$scene REPAIR_FROM=$$from /usr/bin/time -v $(OPENROAD) flow/cts_repair.tcl,cts_repair_$$scene); \
   from=cts_$$scene; \
 done

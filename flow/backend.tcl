@@ -25,6 +25,25 @@ proc read_mode {database mode corner} {
   set_layer_parasitics
 }
 
+# One mode at both corners, for hold repair that keeps the slow corner's setup
+# With both corners loaded, tx_clk_out's propagated latency comes out wrong (4.1 ns at the slow corner, where a
+# session of its own gives 8.1 ns), so the TX data ports are left out here. The TX window is timed in
+# sessions of one corner.
+proc read_mode_corners {database mode} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+  read_sdc [mode_constraints $mode]
+  set_propagated_clock [all_clocks]
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+  set_false_path -to [get_ports {tx_data* tx_valid}]
+  set_layer_parasitics
+}
+
 # Registers on a net, through buffers and at most the given number of gates
 proc net_registers {net gates} {
   set registers {}
@@ -106,4 +125,51 @@ proc report_macro_clocks {file} {
 # delay line alone
 proc set_repair_dont_use {} {
   set_dont_use [concat [lsearch -all -inline -not $::env(DONT_USE_CELLS) sg13g2_dlygate*] $::env(REPAIR_DONT_USE)]
+}
+
+# Buffer chains left by setup repair
+# repair_timing can string dozens of rebuffer cells, each driving only the next, onto one net and then fail on the
+# path through them (21 of them, 2.3 ns, on the decoder's mask path). Every rebuffer cell whose only load is
+# another one is taken out, and the repair that follows does no buffering.
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# Scan-input hold
+# A scan flop's SCD net is most often the Q net of its neighbour in the chain, which also feeds that neighbour's
+# logic. A hold cell that repair puts on such a net delays the logic too, and cost the encoder's mode loop 0.5 ns of
+# setup at the slow corner. Each SCD pin short of hold slack on a shared net gets a delay cell of its own first.
+proc delay_scan_inputs {margin prefix} {
+  set count 0
+  foreach pin [get_pins */SCD] {
+    set slack [get_property $pin slack_min]
+    if {$slack == "" || $slack >= $margin} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name ${prefix}_scan_hold_$count
+    incr count
+  }
+  return $count
 }

@@ -1,9 +1,18 @@
-# Timing repair on the clock trees in one mode at one corner: setup and hold at func slow, hold at the others
+# Timing repair on the clock trees: setup at func slow, functional hold at both corners, then scan hold
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 set scene $::env(REPAIR_SCENE)
-regexp {^(.*)_(slow|fast)$} $scene -> mode corner
-read_mode $build/$::env(REPAIR_FROM).odb $mode $corner
+
+# Hold repair in a session of one corner cannot see the slow corner's setup, and put delay cells on the mode
+# loops' paths (0.5 ns at the slow corner). Functional hold is therefore repaired with both corners loaded. In
+# scan_shift such a session found hold misses at every flop and gave up, so scan hold is repaired one corner at a
+# time, as before.
+if {$scene == "func"} {
+  read_mode_corners $build/$::env(REPAIR_FROM).odb func
+} else {
+  regexp {^(.*)_(slow|fast)$} $scene -> mode corner
+  read_mode $build/$::env(REPAIR_FROM).odb $mode $corner
+}
 estimate_parasitics -placement
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set_repair_dont_use
@@ -15,8 +24,14 @@ if {$scene == "func_slow"} {
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup
+  puts "removed [remove_buffer_chains] chained rebuffer cells"
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering
+} else {
+  puts "delayed [delay_scan_inputs $::env(HOLD_MARGIN) $scene] scan inputs"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -50,8 +50,9 @@ check_placement -verbose
 
 # Global route
 # Metal2 and Metal3 carry most pin access, and the detailed router converges faster when the global router
-# leaves them room.
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+# leaves them room. Metal4 at 0.15 overflowed by one track in 14 places, in the channels beside the bank column at
+# the FIFOs' height, where the north and south halves exchange their wires.
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -64,6 +65,9 @@ estimate_parasitics -global_routing
 set_repair_dont_use
 repair_design
 repair_timing -setup
+puts "removed [remove_buffer_chains] chained rebuffer cells"
+estimate_parasitics -global_routing
+repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -congestion_report_file $reports/route_congestion_repair.rpt

@@ -94,6 +94,9 @@ module iru_regs
   logic [6:0]             command_data;
   logic                   read_request_synced;
   logic                   read_copy;
+  logic                   read_copied;
+  logic                   read_load;
+  logic [6:0]             read_address_copy;
 
   logic [31:0]            counter [COUNTERS];
   logic [COUNTERS-1:0]    counter_event;
@@ -354,7 +357,7 @@ module iru_regs
 
   always_comb begin
     read_value = '0;
-    case (read_address)
+    case (read_address_copy)
       ADDRESS_ID:                   read_value = PART_ID;
       ADDRESS_CONFIG:               read_value = CONFIG_VALUE;
       ADDRESS_CONTROL:              read_value = {30'd0, encode_enable, decode_enable};
@@ -388,18 +391,27 @@ module iru_regs
     .data_out (read_request_synced)
   );
 
-  assign read_copy = read_request_synced && !read_ack;
+  // As for writes, the address is copied into core_clk flops first, and the register is read a cycle later.
+  assign read_copy = read_request_synced && !read_copied;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_copied <= 1'b0;
+      read_load <= 1'b0;
       read_ack <= 1'b0;
+      read_address_copy <= '0;
     end else begin
-      read_ack <= read_request_synced;
+      read_copied <= read_request_synced;
+      read_load <= read_copy;
+      read_ack <= read_request_synced && (read_ack || read_load);
+      if (read_copy) begin
+        read_address_copy <= read_address;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_copy) begin
+    if (read_load) begin
       read_data <= read_value;
     end
   end
