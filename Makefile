@@ -200,8 +200,12 @@ own-banks-selftest: $(finish_result)
 	fi
 	grep -E "BANK CHECK FAILED: bank [0-7] read setup slack -" $(BUILD_DIR)/banks_selftest/logs/check_banks.log
 
-# Current density of the core ring, pad connections and their vias against the technology LEF's
-# DCCURRENTDENSITY, from the ir check's per-segment currents. The script is not written yet, so the check fails.
-own-current:
-	@echo "own-current FAILED: no current density script yet (needs the ir check's files in build/signoff/$(DESIGN_TOP)/ir)"
-	@exit 1
+# Current density of the supply grid, the core ring and pad connections included, against the technology LEF's
+# DCCURRENTDENSITY, from the ir check's per-segment currents. The check must fail at four times those currents.
+own-current: $(finish_result)
+	$(OPENROAD_PYTHON) scripts/check_current.py --odb $(BUILD_DIR)/final.odb --ir build/signoff/$(DESIGN_TOP)/ir --lef $(TECH_LEF)
+	if $(OPENROAD_PYTHON) scripts/check_current.py --odb $(BUILD_DIR)/final.odb --ir build/signoff/$(DESIGN_TOP)/ir \
+	  --lef $(TECH_LEF) --scale 4 > $(LOGS)/check_current_selftest.log 2>&1; then \
+	  echo "check_current.py passed at four times the current"; exit 1; \
+	fi
+	grep "CURRENT CHECK FAILED" $(LOGS)/check_current_selftest.log

@@ -21,7 +21,7 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                    $(SRAM_DIR)/gds/$(BANK_MACRO).gds \
                    $(SRAM_DIR)/gds/$(FIFO_MACRO).gds
 
-STAGES += cts route finish
+STAGES += cts route eco finish
 BACKEND_SCRIPTS = flow/common.tcl flow/backend.mk flow/backend.tcl flow/backend_timing.tcl
 
 # Timing of a stage's database in each mode at each corner, one session each
@@ -53,8 +53,20 @@ $(call run,/usr/bin/time -v $(OPENROAD) flow/route.tcl,route)
 cat $(BUILD_DIR)/reports/route_summary.txt
 endef
 
+# Timing ECO on the routed database: slew, setup and hold at func slow, hold at func fast, then routed again
+eco_result := $(BUILD_DIR)/eco.odb
+eco_inputs = $(route_result) $(BACKEND_SCRIPTS) flow/eco.tcl
+define eco_recipe
+from=route; for scene in func_slow func_fast; do \
+  $(call run,env ECO_SCENE=$$scene ECO_FROM=$$from /usr/bin/time -v $(OPENROAD) flow/eco.tcl,eco_$$scene); \
+  from=eco_$$scene; \
+done
+cp $(BUILD_DIR)/eco_func_fast.odb $@
+cat $(BUILD_DIR)/reports/eco_func_slow.txt $(BUILD_DIR)/reports/eco_func_fast.txt
+endef
+
 finish_result := $(BUILD_DIR)/final.gds
-finish_inputs = $(route_result) $(BACKEND_SCRIPTS) flow/finish.tcl flow/image.tcl flow/gds.py
+finish_inputs = $(eco_result) $(BACKEND_SCRIPTS) flow/finish.tcl flow/image.tcl flow/gds.py
 define finish_recipe
 $(call run,$(OPENROAD) flow/finish.tcl,finish)
 $(call stage_timing,final)

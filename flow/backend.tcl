@@ -173,3 +173,15 @@ proc delay_scan_inputs {margin prefix} {
   }
   return $count
 }
+
+# Extracted parasitics of a routed database at one corner
+# extract_parasitics alone left every wire at 0 fF in the timer, so the result goes through a SPEF. The kit's rules
+# are nominal, and sign-off takes the capacitance 12% higher at the slow corner and 12% lower at the fast one.
+proc extract_routed {corner name} {
+  global build
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set factor [expr {$corner == "slow" ? 1.12 : 0.88}]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}

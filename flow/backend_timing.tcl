@@ -8,7 +8,7 @@ read_mode $build/$stage.odb $mode $corner
 if {$stage == "cts"} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_routed $corner ${stage}_$corner
 }
 set name ${stage}_${mode}_$corner
 

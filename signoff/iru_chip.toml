@@ -59,3 +59,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "Scan flops, chain stitching and lockup latches are added after synthesis; functional mode holds test_mode and scan_en low."
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan stitching puts a lockup latch where a chain passes from one clock domain or edge to another."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_stop"]
+reason = "The TX stop pin is asynchronous by the specification and enters through iru_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.spi_read_ack", "u_core.spi_read_request", "u_core.spi_write_toggle", "u_core.u_rx_port.overflow_toggle", "u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.u_write_gray_sync.data_in", "u_core.u_tx_fifo.read_gray", "u_core.u_tx_fifo.u_write_gray_sync.data_in"]
+reason = "Handshake toggles and the FIFOs' Gray pointers, each through iru_sync."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "The reset pin reaches only the reset synchronizers of the core, RX and TX domains."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rx_port.core_ready"]
+reason = "The core's reset state enters the RX domain through its own synchronizer, which holds rx_stop high until the core is out of reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.spi_write_address", "u_core.spi_write_data", "u_core.spi_read_address"]
+reason = "SPI address and data are held in spi_clk flops, and the core copies them on the synchronized write toggle or read request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.spi_read_data"]
+reason = "The core's read holding register is loaded before read_ack rises, and the SPI side loads its shift register only after the synchronized acknowledge."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset_sync.reset_second"]
+reason = "The core's synchronized reset clears the SPI holding flops and the write toggle asynchronously, so that no write that arrived in reset is replayed. spi_clk runs only inside a frame, and a write that completes while rst_n is low is ignored by the specification."
+
