@@ -188,7 +188,7 @@ own-xcheck: $(finish_result)
 	bash tests/xcheck/run.sh $(FINAL_NETLIST)
 
 own-floorplan: $(finish_result)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --final $(BUILD_DIR)/final.odb
 
 own-banks: $(finish_result)
 	bash scripts/check_banks.sh

@@ -64,4 +64,7 @@ Fixes that followed
 - flow/finish.tcl gives each reserved pad and its bond pad a net of their own.
 - signoff/iru_chip.toml lists the lockup latches and the crossings, each with its reason.
 
-The DRC result of this run is in the next record with the ECO's.
+DRC
+---
+
+The kit's decks found 22,259 markers, all in fill rules. The flow's own Activ and GatPoly fill (flow/gds.py) breaks AFil.c1 (1,176, Activ fill too near the seal ring's Activ), GFil.d (1,789) and GFil.j (19,244), because its GatPoly tiles are laid without regard to its Activ tiles. The kit's metal fill leaves 45 windows of 800 um under 25% on Metal1 to Metal5 (MxFil.h), and Metal2 under its 35% global density (M2.j). GFil.i marks four places in the process-monitor keep-out, which the specification keeps clear on every layer, while the deck allows at most 400 um square without GatPoly fill. A further 1,321 markers inside the kit's pad cells, where a bond pad meets its I/O cell, were not counted by sign-off.

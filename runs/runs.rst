@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is recorded in the file named in the first column. Timing is at the slow corner with 5% OCV, core_clk setup, and ideal register clocks before a clock tree. Area is standard cells and macros.
+Each run is recorded in the file named in the first column. Timing is at the slow corner with 5% OCV, core_clk setup, and ideal register clocks before a clock tree. Sign-off rows give the sign-off command's own figures, and their DRC column counts the kit decks' markers. Area is standard cells and macros.
 
 ================================= ======= =============== ========= ========== ========= ======== ===== ================
 Record                            Commit  Stage reached   WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (mm2)
@@ -13,4 +13,7 @@ place-03-closed.rst               e2c894f global route    -0.102    -4.58      n
 place-04-decoder.rst              b111aa2 placement       -0.034    -0.034     not run   not run  n/a   2.07
 cts-01-first-tree.rst             9d24ef5 clock tree      -0.178    -8.27      +0.030    0        n/a   2.30
 cts-02-tx-window.rst              74f6e51 clock tree      -0.278    -1.17      +0.049    0        n/a   2.27
+cts-03-crossings-hold.rst         e34c6e7 clock tree      +0.001    0          +0.046    0        n/a   2.28
+route-01-first-route.rst          e34c6e7 sign-off        -0.872    -3.58      -0.187    0        22259 2.30
+route-02-eco.rst                  39c6294 sign-off        -0.382    -4.36      -0.270    0        22032 2.32
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

@@ -16,6 +16,8 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--damage", help="write a copy with the top bank flipped, for the self-test")
+parser.add_argument("--final", action="store_true",
+                    help="a database after the clock tree, whose utilization is reported but not held to the starting target")
 arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
 required = ["TARGET_UTILIZATION", "KEEPOUT_FRACTION", "BANK_MACRO", "FIFO_MACRO", "BANK_CHANNEL",
@@ -59,6 +61,40 @@ def microns(value):
 
 def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def wire_enters(wire, box):
+    """Whether any segment of a routed wire, taken as the box between its points, overlaps the box."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return False
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            start = previous if previous else (x, y)
+            segment = odb.Rect(min(start[0], x), min(start[1], y), max(start[0], x) + 1, max(start[1], y) + 1)
+            if overlaps(segment, box):
+                return True
+            previous = (x, y)
+
+
+def wire_layers(wire):
+    """Routing layers that a wire's paths and vias reach."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return layers
+        layer = decoder.getLayer()
+        if layer is not None and layer.getType() == "ROUTING":
+            layers.add(layer.getName())
 
 
 core = block.getCoreArea()
@@ -105,11 +141,8 @@ for net in block.getNets():
                 fail(f"{net.getName()} grid shape on {layer} lies in the keep-out")
                 break
     wire = net.getWire()
-    if wire is not None:
-        for box in wire.getGeometry(False):
-            if overlaps(box, keepout):
-                fail(f"signal net {net.getName()} is routed through the keep-out")
-                break
+    if wire is not None and wire_enters(wire, keepout):
+        fail(f"signal net {net.getName()} is routed through the keep-out")
 
 # Utilization: cells and macros over the core less the keep-out
 cell_area = 0
@@ -125,7 +158,7 @@ utilization = (cell_area + macro_area) / (core_side * core_side - keepout_side *
 target = float(env["TARGET_UTILIZATION"])
 notes.append(f"utilization {100 * utilization:.1f}% (cells {cell_area / dbu / dbu:.0f} um2, macros {macro_area / dbu / dbu:.0f} um2), "
              f"target {100 * target:.0f}%")
-if utilization > target + 0.02:
+if utilization > target + 0.02 and not arguments.final:
     fail(f"utilization {100 * utilization:.1f}% is above the {100 * target:.0f}% target")
 
 # Pads on their sides
@@ -318,7 +351,7 @@ def first_stage(inst, clock):
 
 
 def scan_load(net):
-    # The next scan input on a net, through the buffers that repair put on it
+    # The next scan input on a net, through the buffers and delay cells that repair put on it
     nets = [net]
     while nets:
         net = nets.pop()
@@ -329,7 +362,7 @@ def scan_load(net):
                 return inst, False
             if name == "D" and inst.getMaster().getName() == env["LOCKUP_CELL"]:
                 return inst, True
-            if iterm.isInputSignal() and re.match(r"sg13g2_buf_", inst.getMaster().getName()):
+            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
                 nets.append(inst.findITerm("X").getNet())
     return None, False
 
@@ -430,11 +463,9 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.getSigType() in ("POWER", "GROUND"):
         continue
-    for box in wire.getGeometry(False):
-        layer = box.getTechLayer()
-        if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
-            fail(f"signal net {net.getName()} uses {layer.getName()}")
-            break
+    above = wire_layers(wire) - {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+    if above:
+        fail(f"signal net {net.getName()} uses {', '.join(sorted(above))}")
 
 for note in notes:
     print(note)

@@ -68,6 +68,12 @@ reason = "Scan stitching puts a lockup latch where a chain passes from one clock
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["rst_n"]
+reason = "In test mode the reset synchronizers pass rst_n through, as the plan requires for scan, and the tester holds rst_n high while it shifts."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["tx_stop"]
 reason = "The TX stop pin is asynchronous by the specification and enters through iru_sync."

@@ -34,7 +34,7 @@ sram=$libs/sg13g2_sram/verilog
 iverilog -g2012 -DFUNCTIONAL -s iru_chip_xcheck_tb -o "$out/xcheck.vvp" \
   tests/xcheck/iru_chip_xcheck_tb.sv "$design" \
   "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$libs/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$libs/sg13g2_io/verilog/sg13g2_io.v" \
+  "$libs/sg13g2_io/verilog/sg13g2_io.v" tests/xcheck/bondpad_70x70.v \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
   > "$out/iverilog.log" 2>&1 || { grep -v "sorry: ifnone" "$out/iverilog.log" | head -20; exit 1; }
