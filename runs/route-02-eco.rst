@@ -33,7 +33,7 @@ The SRAM pin loads grew, because the antenna rounds after the new route added di
 Reserved pads
 -------------
 
-The net that flow/finish.tcl gave each reserved pad and its bond pad removed the two LVS shorts, but it broke three other checks. The kit's Verilog model of sg13g2_IOPadAnalog joins pad and padres both ways, and with a net on pad the flattened bench held ``assign n_so314 = n_so314``, which Verilator rejects, so the gate-level simulation, power and IR checks could not build their bench. The bond pad also became a cell on a signal net without a Liberty view (constrained, views). The net was taken out again after this run, so the LVS shorts stand open, and the next change is a pad arrangement that gives LVS and the bench the same answer.
+The net that flow/finish.tcl gave each reserved pad and its bond pad removed the two LVS shorts, but it broke three other checks. The kit's Verilog model of sg13g2_IOPadAnalog joins pad and padres both ways, and with a net on pad the flattened bench held ``assign n_so314 = n_so314``, which Verilator rejects, so the gate-level simulation, power and IR checks could not build their bench. The bond pad also became a cell on a signal net without a Liberty view (constrained, views). The net was taken out again after this run (commit 5177882), so the LVS shorts stand open, and the next change is a pad arrangement that gives LVS and the bench the same answer. On the same ECO database finished without the net, `signoff run --only gatesim,power,ir` passed all three: 101.26 mW, IR drop 0.68% on VDD and 0.53% on VSS. scripts/check_current.py passed on its currents and failed at four times them.
 
 Other results
 -------------
@@ -63,5 +63,6 @@ floorplan                     failed on wires: the script read routed wires by a
 bank paths (check_banks.sh)   failed: write hold -0.251 to -0.657 ns at banks 2 to 5, request hold
                               -0.029 and -0.472 ns at banks 4 and 5; read setup +1.27 to +1.33 ns
 bank paths self-test          passed: at a 4.0 ns core_clk every bank's read setup fails
-current density               failed: no current files, because the IR check had not run
+current density               failed: no current files, because the IR check had not run. It passed
+                              on the currents of the run above
 ============================= =====================================================================
