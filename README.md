@@ -22,12 +22,12 @@ The routed chip of commit 39c6294 (2.93 mm die), drawn by flow/image.tcl at the 
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks | tests/iru_store_tb.sv | met in simulation |
 | About 30,000 cells (ceiling 60,000) | 48,887 logic cells after synthesis (TILE_SIDE 128, chosen by count in runs/synth-tile-side.rst) | synthesis | above the estimate, under the ceiling |
 | Starting utilization 46% | 45.6% planned (core less keep-out) | floorplan | met |
-| Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py | met at placement |
+| Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
 | Static IR drop 2% per rail | 0.68% on VDD, 0.53% on VSS | runs/route-02-eco.rst (`signoff run --only gatesim,power,ir` on commit 5177882) | met |
 | Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit | scripts/check_current.py on the same run | met |
 | DRC, LVS, antennas, seal ring and fill | antennas clean; fill rules fail (AFil, GFil, MxFil.h, M2.j); LVS clean with the reserved-pad nets of 39c6294, 2 shorts without them | runs/route-01-first-route.rst, runs/route-02-eco.rst | open |
 
-Sign-off checks that passed in that run: lock, design, size, bench, coverage (99.6% of lines, 98.5% of branches), mutants (26 of 30, 17 of 20 in control logic), sdc, exceptions, placement, macros, grid, antenna, parasitics, corners, equivalence and the RTL simulation of the final netlist. The gate-level simulation, power and IR checks could not build their bench on that netlist, for the reason given in runs/route-02-eco.rst. With those nets taken out (commit 5177882) the three passed on the same routed database, at 101.3 mW. Of the project's own checks in that run, the scan shift simulation passed through all four chains and the bank path check failed on hold (runs/route-02-eco.rst). The current density check had no currents to read in that run, and passed on those of commit 5177882. The four-state and floorplan checks failed on faults of their own scripts, and passed on the same netlist and database once these were mended.
+Sign-off checks that passed in that run: lock, design, size, bench, coverage (99.6% of lines, 98.5% of branches), mutants (26 of 30, 17 of 20 in control logic), sdc, exceptions, placement, macros, grid, antenna, parasitics, corners, equivalence and the RTL simulation of the final netlist. The gate-level simulation, power and IR checks could not build their bench on that netlist, because of the nets that flow/finish.tcl then gave the two reserved pads (runs/route-02-eco.rst). With those nets taken out (commit 5177882) the three passed on the same routed database, at 101.3 mW. Of the project's own checks in that run, the scan shift simulation passed through all four chains and the bank path check failed on hold (runs/route-02-eco.rst). The current density check had no currents to read in that run, and passed on those of commit 5177882. The four-state and floorplan checks failed on faults of their own scripts, and passed on the same netlist and database once these were mended.
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
