@@ -62,8 +62,9 @@ export MACRO_HALO ?= 40
 export PIN_REGISTER_INPUT_MACROS = $(BANK_MACRO)
 export PIN_REGISTER_DEPTH ?= 70
 
-# Placement: setup margin of the repair
+# Placement: setup margin of the repair, and the lead of the clock gates' clock pins over their registers
 export PLACE_SETUP_MARGIN ?= 0.3
+export GATE_CLOCK_LEAD ?= 1.0
 export FIFO_EDGE_GAP ?= 40
 
 # Tracks and routing layers

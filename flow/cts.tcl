@@ -258,6 +258,142 @@ foreach {mux clock} {u_core.u_tx_clock_mux.u_cell tx_clk u_core.u_spi_clock_mux.
   }
 }
 
+# Falling-edge registers without a tree
+# The tree builder left the inverter of the banks' falling-edge input registers (600 registers along the
+# pin edges of the eight banks) to the buffers that placement's repair had put there, up to 49 loads each, with
+# 785 ps of slew at the clock pins. Such an inverter gets a tree of its own here: its registers are
+# halved along the longer side of their box until at most eight remain in each part, every part at the same depth,
+# and every third level of that split gets a buffer at the centre of what it drives.
+proc split_in_half {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [lindex $item 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
+                  > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+  set sorted [lsort -integer -index [list 1 $axis] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc buffer_group {items name} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach item $items {
+    lassign $item iterm location
+    lassign $location item_x item_y
+    incr x $item_x
+    incr y $item_y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set x [expr {$x / [llength $items]}]
+  set y [expr {$y / [llength $items]}]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] [list $x $y]]
+}
+
+# The items split in half depth times
+proc build_levels {items depth} {
+  if {$depth == 0} {
+    return [list $items]
+  }
+  set groups {}
+  foreach part [split_in_half $items] {
+    lappend groups {*}[build_levels $part [expr {$depth - 1}]]
+  }
+  return $groups
+}
+
+proc build_register_tree {inverter} {
+  set output [[output_term $inverter] getNet]
+  set items {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      lappend items [list $load [[$load getInst] getLocation]]
+    }
+  }
+  set prefix [string map {. _ \\ "" [ _ ] _} [$inverter getName]]
+  set depth [expr {int(ceil(log([llength $items] / 8.0) / log(2)))}]
+  set level 0
+  while {$depth > 0} {
+    set buffered {}
+    set index 0
+    foreach group [build_levels $items $depth] {
+      lappend buffered [buffer_group $group inverted_${prefix}_${level}_$index]
+      incr index
+    }
+    set items $buffered
+    set depth [expr {$depth - 3}]
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 0] connect $output
+  }
+  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_16]
+  lassign [centre [lmap item $items {lindex $item 0}]] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  return $level
+}
+
+# Buffers that placement's repair put below such an inverter, or "" where the tree builder was there
+proc repair_buffers {net} {
+  set buffers {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match clkbuf_* [$inst getName]]} {
+      return ""
+    }
+    set below [repair_buffers [[$inst findITerm X] getNet]]
+    if {$below == ""} {
+      return ""
+    }
+    lappend buffers $inst {*}[lrange $below 1 end]
+  }
+  return [list $net {*}$buffers]
+}
+
+set tree_report [open $reports/cts_register_trees.txt w]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+    continue
+  }
+  set output [output_term $inst]
+  if {$output == "" || [$output getNet] == "NULL"} {
+    continue
+  }
+  set sinks [lindex [clock_tree [$output getNet]] 0]
+  set buffers [lrange [repair_buffers [$output getNet]] 1 end]
+  if {[llength $sinks] > 8 && [repair_buffers [$output getNet]] != ""} {
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect [$output getNet]
+    }
+    foreach buffer $buffers {
+      set buffer_output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_output
+    }
+    set levels [build_register_tree $inst]
+    puts $tree_report [format "%-24s %4d registers, %d repair buffers taken out, a tree of %d buffer levels" \
+      [$inst getName] [llength $sinks] [llength $buffers] $levels]
+  }
+}
+close $tree_report
+
 # Two passes, because the moved pins load the upper nets and delay the free registers too.
 foreach pass {1 2} {
   estimate_parasitics -placement

@@ -26,6 +26,36 @@ proc slack_line {label} {
   return $line
 }
 
+# SRAM inputs over their slew limit get a stronger buffer
+# Repair left the placement's buf_2 drivers of eight FIFO address and data pins as they were, 250 um from the
+# pins across the halo, with 0.65 to 0.77 ns of slew at the slow corner against the macro's 0.595 ns.
+proc resize_macro_input_drivers {size} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set resized 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name] || ![dict exists $pins $name]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects [dict get $pins $name]] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> strength]} {
+      error "$name is driven by [get_full_name $cell], not a buffer"
+    }
+    if {$strength < $size} {
+      puts "$name: [get_full_name $cell] [get_property $cell ref_name] to sg13g2_buf_$size"
+      replace_cell $cell sg13g2_buf_$size
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Signal nets without a wire, which the detailed router will route
 proc unrouted_nets {} {
   set count 0
@@ -82,17 +112,15 @@ if {$step == "timing"} {
   exit
 }
 
-# Repair sessions: setup and slew at func slow, then hold at both corners
+# Repair sessions: setup and slew at func slow, then hold at both corners in each mode
+set to $::env(ECO_TO)
+set mode $::env(ECO_MODE)
 if {$step == "setup"} {
-  read_mode $build/$from.odb func slow
-  read_spef $build/${from}_slow.spef
+  read_mode $build/$from.odb $mode slow
 } else {
-  read_mode_corners $build/$from.odb func
-  read_spef -corner slow $build/${from}_slow.spef
-  read_spef -corner fast $build/${from}_fast.spef
+  read_mode_corners $build/$from.odb $mode
 }
 set block [ord::get_db_block]
-set before [slack_line "eco_$step before, extracted"]
 
 # The incremental global route below starts from a global route of the whole netlist. It writes new guides but
 # leaves every wire as it is.
@@ -100,7 +128,20 @@ set before [slack_line "eco_$step before, extracted"]
 foreach {layer adjustment} {Metal2 0.6 Metal3 0.5 Metal4 0.0 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/eco_${step}_congestion.rpt
+global_route -congestion_report_file $reports/${to}_congestion.rpt
+
+# Nets keep their extracted parasitics, and those that repair changes are estimated from the placement. With no
+# source of estimates set, repair fell back on wire load models, which gave the changed nets almost no wire:
+# setup repair reported +0.001 ns, and the extraction after routing -0.240 ns. Estimating every net first and
+# reading the SPEF files over that stopped repair on EST-0104 (inconsistent parasitics state).
+if {$step == "setup"} {
+  read_spef $build/${from}_slow.spef
+} else {
+  read_spef -corner slow $build/${from}_slow.spef
+  read_spef -corner fast $build/${from}_fast.spef
+}
+est::set_parasitics_src placement
+set before [slack_line "$to before, extracted"]
 remove_fillers
 set_repair_dont_use
 set cells_before [placed_cells]
@@ -108,10 +149,9 @@ set cells_before [placed_cells]
 # Every change from here to the legalized placement marks its nets for the incremental global route, which takes
 # their wires away so that the detailed router routes them again. Cells that repair_design resized outside such
 # a window kept their old wires, and the detailed router stopped on their unconnected pins (DRT-0206).
-# repair_timing estimates the nets it changes only in a routed design, which this is not once new cells are in,
-# so their wires are timed by the extraction after routing.
 global_route -start_incremental
 if {$step == "setup"} {
+  puts "resized the drivers of [resize_macro_input_drivers 8] SRAM inputs"
   repair_design
   # Buffer removal crashed setup repair (signal 11 in UnbufferMove) on these parasitics, so setup repair only
   # sizes cells and swaps pins.
@@ -121,42 +161,40 @@ if {$step == "setup"} {
   # early for the 1.0 ns output hold at the forwarded clock, with 2 ns of setup slack to spare.
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 } else {
-  puts "delayed [delay_scan_inputs $::env(HOLD_MARGIN) eco_scan_hold] scan inputs"
+  puts "delayed [delay_scan_inputs $::env(HOLD_MARGIN) $to] scan inputs"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/eco_${step}_congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion_incremental.rpt
 check_placement -verbose
-set estimated [slack_line "eco_$step after, changed nets estimated"]
+set estimated [slack_line "$to after, changed nets estimated"]
 
 filler_placement $::env(FILL_CELLS)
 connect_all_supplies
 set unrouted [unrouted_nets]
-route_changed_nets eco_$step
+route_changed_nets $to
 set rounds 0
-while {[set antennas [check_antennas -report_file $reports/eco_${step}_antennas.rpt]] > 0 && $rounds < 3} {
+while {[set antennas [check_antennas -report_file $reports/${to}_antennas.rpt]] > 0 && $rounds < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp
   filler_placement $::env(FILL_CELLS)
   connect_all_supplies
-  route_changed_nets eco_$step
+  route_changed_nets $to
   incr rounds
 }
-set markers [drc_markers eco_$step]
+set markers [drc_markers $to]
 
-set summary [open $reports/eco_$step.txt w]
+set summary [open $reports/$to.txt w]
 puts $summary $before
 puts $summary $estimated
-puts $summary "eco_$step: [expr {[placed_cells] - $cells_before}] cells added, $unrouted nets routed again"
-puts $summary "eco_$step: router DRC markers $markers, antenna violations $antennas after $rounds repair rounds"
+puts $summary "$to: [expr {[placed_cells] - $cells_before}] cells added, $unrouted nets routed again"
+puts $summary "$to: router DRC markers $markers, antenna violations $antennas after $rounds repair rounds"
 close $summary
-write_db $build/eco_$step.odb
+write_db $build/$to.odb
 
-# Parasitics for the hold session, after the database is written
-if {$step == "setup"} {
-  write_corner_spefs eco_$step
-}
+# Parasitics for the next session, after the database is written
+write_corner_spefs $to
 
 if {$markers > 0 || $antennas > 0} {
-  error "eco_$step left $markers DRC markers and $antennas antenna violations"
+  error "$to left $markers DRC markers and $antennas antenna violations"
 }

@@ -6,7 +6,7 @@ module iru_clock_delay (
 
   // Each cell is about 0.69 ns at the slow corner and 0.30 ns at the fast one. The count is set from the
   // TX output timing, and the flow must not remove or resize these cells.
-  localparam int STAGES = 7;
+  localparam int STAGES = 6;
 
   logic [STAGES:0] tap;
 
