@@ -73,8 +73,10 @@ sed -n '/Final congestion report/,/^Total/p' $(LOGS)/grt_trial.log >> $@
 cat $@
 endef
 
-# Clock tree, routing, fill and stream-out
+# Clock tree, routing, timing ECO, fill and stream-out
 include flow/backend.mk
+include flow/eco.mk
+include flow/finish.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all $(STAGES) clean check-floorplan check-floorplan-selftest FORCE
