@@ -154,8 +154,9 @@ if {$step == "setup"} {
   puts "resized the drivers of [resize_macro_input_drivers 8] SRAM inputs"
   repair_design
   # Buffer removal crashed setup repair (signal 11 in UnbufferMove) on these parasitics, so setup repair only
-  # sizes cells and swaps pins.
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  # sizes cells and swaps pins. The rerouted nets of the changed cells came out 0.06 to 0.08 ns slower than their
+  # estimates on the decoder's loop, which the 0.1 ns margin covers.
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   # The TX data ports are timed only in sessions of one corner (see read_mode_corners), so their hold at the slow
   # corner is repaired here. With the TX pad registers balanced to the tx_clk tree, data left them 0.37 ns too
   # early for the 1.0 ns output hold at the forwarded clock, with 2 ns of setup slack to spare.
