@@ -46,9 +46,8 @@ estimate_parasitics -placement
 set_forwarded_clock_latency $tx_outputs
 
 # A clock gate's enable is checked at the gate's own clock pin, which the tree puts ahead of the registers by the
-# gate and its tree below, about 1.0 ns at the slow corner for the decoder's gates of 256 registers. Ideal clocks
-# hide that lead, and the decoder's reference gate enable lost about 1 ns between placement and the route. The
-# gates' clock pins carry the lead here as a negative latency.
+# gate and its tree below, about 1.0 ns at the slow corner for a gate of 256 registers. Ideal clocks hide that
+# lead, so the gates' clock pins carry it here as a negative latency.
 set gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" *]
 set_clock_latency -$::env(GATE_CLOCK_LEAD) [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
 

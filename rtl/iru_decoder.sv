@@ -583,7 +583,6 @@ module iru_decoder
   logic line_enable;
   logic reference_enable;
   logic line_clock;
-  logic reference_clock;
   logic [N-1:0] change_onehot;
   logic [N-1:0] line_rise_next;
   logic [N-1:0] line_fall_next;
@@ -603,21 +602,19 @@ module iru_decoder
     .gated_clk    (line_clock)
   );
 
-  iru_clock_gate u_reference_gate (
-    .clk          (clk),
-    .enable       (reference_enable),
-    .test_enable  (scan_en),
-    .gated_clk    (reference_clock)
-  );
-
   always_ff @(posedge line_clock) begin
     line_rise <= line_rise_next;
     line_fall <= line_fall_next;
   end
 
-  always_ff @(posedge reference_clock) begin
-    reference_rise <= line_rise_next;
-    reference_fall <= line_fall_next;
+  // The reference takes an enable rather than a gated clock. Its enable comes
+  // from the end of the loop, and a gate's clock pin runs ahead of its 256
+  // registers by its own tree, which left the enable 0.8 ns short after routing.
+  always_ff @(posedge clk) begin
+    if (reference_enable) begin
+      reference_rise <= line_rise_next;
+      reference_fall <= line_fall_next;
+    end
   end
 
   // Expander link
