@@ -26,9 +26,25 @@ proc slack_line {label} {
   return $line
 }
 
-# SRAM inputs over their slew limit get a stronger buffer
+# SRAM inputs over their slew limit get a stronger driver of the same kind
 # Repair left the placement's buf_2 drivers of eight FIFO address and data pins as they were, 250 um from the
-# pins across the halo, with 0.65 to 0.77 ns of slew at the slow corner against the macro's 0.595 ns.
+# pins across the halo, with 0.65 to 0.77 ns of slew at the slow corner against the macro's 0.595 ns. A driver
+# with no stronger cell of its kind keeps only the SRAM pin and its diode, and its other loads (a scan chain's next
+# flop 420 um away, for one bank register) go behind a buffer beside it.
+proc stronger_cell {name size} {
+  if {![regexp {^(.*)_(\d+)$} $name -> kind strength]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [lsort -integer -decreasing {1 2 4 8 16}] {
+    if {$candidate > $strength && $candidate <= $size && $best == ""
+        && [[ord::get_db] findMaster ${kind}_$candidate] != "NULL"} {
+      set best ${kind}_$candidate
+    }
+  }
+  return $best
+}
+
 proc resize_macro_input_drivers {size} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"] {
@@ -38,20 +54,44 @@ proc resize_macro_input_drivers {size} {
   report_check_types -max_slew -violators -digits 3
   set text [sta::redirect_string_end]
   set resized 0
+  set handled {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name] || ![dict exists $pins $name]} {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects [dict get $pins $name]] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
-    if {![regexp {^sg13g2_buf_(\d+)$} [get_property $cell ref_name] -> strength]} {
-      error "$name is driven by [get_full_name $cell], not a buffer"
+    if {[dict exists $handled [get_full_name $cell]]} {
+      continue
     }
-    if {$strength < $size} {
-      puts "$name: [get_full_name $cell] [get_property $cell ref_name] to sg13g2_buf_$size"
-      replace_cell $cell sg13g2_buf_$size
+    dict set handled [get_full_name $cell] 1
+    set master [get_property $cell ref_name]
+    set stronger [stronger_cell $master $size]
+    if {$stronger != ""} {
+      puts "$name: [get_full_name $cell] $master to $stronger"
+      replace_cell $cell $stronger
       incr resized
+      continue
     }
+    set others {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set load_master [get_property [get_cells -of_objects $load] ref_name]
+      if {![string match RM_IHPSG13* $load_master] && $load_master != "sg13g2_antennanp"} {
+        lappend others $load
+      }
+    }
+    if {![llength $others]} {
+      puts "$name: [get_full_name $cell] ($master) has no stronger cell of its kind and no other load"
+      continue
+    }
+    set buffer sram_input_buffer_${resized}_
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $others -buffer_name $buffer
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    set inst [sta::sta_to_db_inst [get_cells ${buffer}*]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    puts "$name: [llength $others] other loads of [get_full_name $cell] behind [$inst getName]"
+    incr resized
   }
   return $resized
 }
