@@ -70,7 +70,7 @@ RX port
 
 The source launches rx_data and rx_valid from the rising edge of rx_clk, and the part captures them on the next rising edge of rx_clk at its pins. Data must be valid from 4.0 ns after that edge until 1.0 ns after the following one. Each cycle with rx_valid high delivers one word into a 256-word receive FIFO.
 
-rx_stop rises while the FIFO has 16 or fewer free words, and falls when more are free. A source may send at most 8 more words after rx_stop reaches its pin. rx_stop is also high while rst_n is low and until both the rx_clk and core_clk logic have left reset, and no word is taken in that time. A word that arrives while the FIFO is full is lost, counts in RX_OVERFLOWS and sets the RX_OVERFLOW interrupt bit. rx_clk must run continuously.
+rx_stop rises while the FIFO has 16 or fewer free words, and falls when more are free. A source may send at most 8 more words after rx_stop reaches its pin. rx_stop is also high while rst_n is low and until both the rx_clk and core_clk logic have left reset, and no word is taken in that time. After rst_n rises, rx_stop falls on the fifth rising edge of rx_clk, or on the third rising edge of rx_clk after the third rising edge of core_clk if that is later, with every edge counted at the pins. When rst_n or that core_clk edge arrives close to an rx_clk edge, the part may count that rx_clk edge on either side of it, and rx_stop then falls one rx_clk edge earlier or later. Words captured on the rx_clk edge on which rx_stop falls and on the edge before it are already taken, so a source must send nothing after a reset until it sees rx_stop low. A word that arrives while the FIFO is full is lost, counts in RX_OVERFLOWS and sets the RX_OVERFLOW interrupt bit. rx_clk must run continuously.
 
 TX port
 -------

@@ -56,6 +56,11 @@ module iru_chip_tb;
   localparam int RECORD_ROWS    = 256;
   localparam int ERROR_LIMIT    = 20;
 
+  // rx_stop release, in clock edges after rst_n rises
+  localparam int RX_STOP_EDGE    = 5;
+  localparam int CORE_READY_EDGE = 3;
+  localparam int READY_RX_EDGES  = 3;
+
   localparam real SPI_HALF_NS = 20.0;
 
   // Pins
@@ -164,6 +169,8 @@ module iru_chip_tb;
   int  core_edges_out = 0;
   real release_ns     = 0.0;
   bit  rx_stop_fell   = 1'b0;
+  int  rx_edges_at_fall       = 0;
+  int  rx_edges_at_core_ready = 0;
   longint core_cycles = 0;
 
   // RX source
@@ -1064,9 +1071,50 @@ module iru_chip_tb;
       expect_counters(tile_count, tile_count, 0, 0, 0);
     endtask
 
+    // rx_stop falls on rx_clk edge RX_STOP_EDGE, or READY_RX_EDGES rx_clk
+    // edges after core_clk edge CORE_READY_EDGE if that is later
+    static task sweep_reset_release();
+      real release_at;
+      real phase;
+      int expected;
+      int core_held;
+
+      // rx_clk and core_clk edges repeat every 30 ns, and each release lands
+      // 1 ns further along that pattern. Releases at .31 ns stay at least
+      // 60 ps away from every clock edge.
+      core_held = 0;
+      release_at = 30.0 * $ceil($realtime / 30.0) + 90.31;
+      for (int i = 0; i < 30; i++) begin
+        #(release_at - 50.0 - $realtime);
+        rst_n = 1'b0;
+        #50.0;
+        rst_n = 1'b1;
+        #100.0;
+
+        phase = release_at - 30.0 * $floor(release_at / 30.0);
+        expected = rx_edges_at_core_ready + READY_RX_EDGES;
+        if (expected < RX_STOP_EDGE) begin
+          expected = RX_STOP_EDGE;
+        end else if (expected > RX_STOP_EDGE) begin
+          core_held++;
+        end
+        if (!rx_stop_fell) begin
+          fail($sformatf("rx_stop still high 100 ns after a release at phase %0.2f ns", phase));
+        end else if (rx_edges_at_fall != expected) begin
+          fail($sformatf("rx_stop fell on rx_clk edge %0d after a release at phase %0.2f ns, expected edge %0d",
+                         rx_edges_at_fall, phase, expected));
+        end
+        release_at += 151.0;
+      end
+      $display("reset releases: 30 phases, %0d with rx_stop held by the core's reset", core_held);
+    endtask
+
     static task run_reset_mid();
       logic [31:0] value;
       logic [47:0] in_bits;
+
+      // Releases across the clock phases
+      sweep_reset_release();
 
       // Reset during traffic and during a write frame that ends in reset
       load_case("backpressure");
@@ -1423,6 +1471,7 @@ module iru_chip_tb;
     rx_edges_out = 0;
     rx_stop_fell = 1'b0;
     core_edges_out = 0;
+    rx_edges_at_core_ready = 0;
     release_ns = $realtime;
   end
 
@@ -1436,6 +1485,9 @@ module iru_chip_tb;
     core_cycles++;
     if (rst_n === 1'b1) begin
       core_edges_out++;
+      if (core_edges_out == CORE_READY_EDGE) begin
+        rx_edges_at_core_ready = rx_edges_out;
+      end
     end
   end
 
@@ -1463,7 +1515,8 @@ module iru_chip_tb;
       steps::fail($sformatf("rx_stop fell %0.2f ns after rst_n rose, after %0d rx_clk and %0d core_clk edges",
                             $realtime - release_ns, rx_edges_out, core_edges_out));
     end
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && !rx_stop_fell) begin
+      rx_edges_at_fall = rx_edges_out;
       rx_stop_fell = 1'b1;
     end
   end
