@@ -48,12 +48,15 @@ POLY_MARGIN = FRONT_TO_DEVICES - ACTIV_MARGIN
 # Metal fill (width, height, space), largest first. Big squares are spaced wider than MnFil.b to hold every
 # layer near 50% globally (Mn.k allows 60%). Bars along the routing direction then fill the channels between
 # wires, where the routed windows beside the keep-out corner need every bit of density. Metal2's squares are
-# packed closer, because at 0.8 um the window at (400, 400) um beside the corner reached only 24.84%.
+# packed at the fill space, and bars across and half-length bars follow, because the window at (400, 400) um,
+# a quarter of it keep-out and a fourteenth SRAM, reached only 24.41% with 4 um squares at 0.5 um and bars along.
 ACROSS = (METAL_FILL_MAX - METAL_FILL_SPACE, METAL_FILL_MIN, METAL_FILL_SPACE)
 ALONG = (METAL_FILL_MIN, METAL_FILL_MAX - METAL_FILL_SPACE, METAL_FILL_SPACE)
 SMALL = (METAL_FILL_MIN, METAL_FILL_MIN, METAL_FILL_SPACE)
 METAL_FILL = {"Metal1": [(4.0, 4.0, 1.6), (2.0, 2.0, 0.8), SMALL],
-              "Metal2": [(4.0, 4.0, 0.5), ALONG, SMALL],
+              "Metal2": [(METAL_FILL_MAX - METAL_FILL_SPACE, METAL_FILL_MAX - METAL_FILL_SPACE, METAL_FILL_SPACE),
+                         ALONG, ACROSS, (METAL_FILL_MIN, 2.4, METAL_FILL_SPACE), (2.4, METAL_FILL_MIN, METAL_FILL_SPACE),
+                         SMALL],
               "Metal3": [(4.0, 4.0, 2.0), ACROSS, SMALL],
               "Metal4": [(4.0, 4.0, 2.0), ALONG, SMALL],
               "Metal5": [(4.0, 4.0, 2.4), ACROSS, SMALL]}
