@@ -76,6 +76,7 @@ endef
 # Clock tree, routing, timing ECO, fill and stream-out
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_last.mk
 include flow/finish.mk
 
 .DELETE_ON_ERROR:
