@@ -77,6 +77,7 @@ endef
 include flow/backend.mk
 include flow/eco.mk
 include flow/eco_last.mk
+include flow/eco_clock.mk
 include flow/finish.mk
 
 .DELETE_ON_ERROR:

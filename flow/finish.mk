@@ -3,7 +3,7 @@
 STAGES += finish
 
 finish_result := $(BUILD_DIR)/final.gds
-finish_inputs = $(eco_last_result) $(BACKEND_SCRIPTS) flow/finish.mk flow/finish.tcl flow/image.tcl flow/gds.py flow/fill.py
+finish_inputs = $(eco_clock_result) $(BACKEND_SCRIPTS) flow/finish.mk flow/finish.tcl flow/image.tcl flow/gds.py flow/fill.py
 define finish_recipe
 $(call run,$(OPENROAD) flow/finish.tcl,finish)
 $(call stage_timing,final)

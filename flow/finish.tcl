@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, with the placement and supply checks
 source $::env(FLOW_DIR)/common.tcl
 read_timing_libraries
-read_db $build/eco_last.odb
+read_db $build/eco_clock.odb
 connect_all_supplies
 
 check_placement -verbose

@@ -1,0 +1,122 @@
+# Falling-edge bank register clock moved up the core_clk tree on the routed database
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend.tcl
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+
+# The clock tree stage hung the bank registers' inverter on a leaf net 1 mm away, because its placement estimate
+# put the registers below it at the core_clk mean. After routing, its 600 registers came 1.47 ns after the mean
+# in scan_shift at the slow corner, where sign-off allows 1.2 ns. The inverter's input goes to the tree net
+# higher up whose arrival puts them nearest the mean, and only that pin's two nets are routed again.
+read_mode $build/$from.odb scan_shift slow
+read_spef $build/${from}_slow.spef
+report_worst_slack -max
+set block [ord::get_db_block]
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2}]
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The inverter is the first one above a bank's falling-edge register, through the buffers of its tree
+set inverter ""
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_store.g_bank*_DFF_N_} [$inst getName]]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    while {$driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver != "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set inverter [$driver getInst]
+    }
+    break
+  }
+}
+if {$inverter == ""} {
+  error "no inverter found above the banks' falling-edge registers"
+}
+
+# Arrivals of the inverted registers and of the rising-edge registers, each from its own edge
+set inverted {}
+set rising {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match {u_core.u_store.g_bank*_DFF_N_/CLK} [get_full_name $pin]]} {
+    lappend inverted [expr {$arrival - $half_period}]
+  } elseif {$arrival < $half_period} {
+    lappend rising $arrival
+  }
+}
+set input [$inverter findITerm A]
+set late [expr {[mean $inverted] - [mean $rising]}]
+set input_arrival [get_property [sta_pin $input] arrival_max_fall]
+set report [open $reports/eco_clock.txt w]
+puts $report [format "%s: %d registers %.3f ns after the mean of %d rising-edge registers, input on %s" \
+  [$inverter getName] [llength $inverted] $late [llength $rising] [[$input getNet] getName]]
+
+# Candidates: the tree nets above the present one, each with the wire to the inverter at about 0.2 ns a
+# millimetre, and at most seven loads before the move
+lassign [$inverter getLocation] x y
+set net [$input getNet]
+set best ""
+while {[set driver [$net getFirstOutput]] != "NULL"} {
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1e3}]
+  set shift [expr {$input_arrival - [get_property [sta_pin $driver] arrival_max_fall] - 2e-4 * $distance}]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  puts $report [format "  %-40s driver %-36s %d loads, %4.0f um, registers %.3f ns after the mean" [$net getName] \
+    [$driver_inst getName] $loads $distance [expr {$late - $shift}]]
+  if {$net != [$input getNet] && $loads < 8 && ($best == "" || abs($late - $shift) < [lindex $best 1])} {
+    set best [list $net [expr {abs($late - $shift)}]]
+  }
+  set upstream ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      set upstream [$iterm getNet]
+    }
+  }
+  if {$upstream == "" || [$upstream isSpecial]} {
+    break
+  }
+  set net $upstream
+}
+if {$best == ""} {
+  error "no tree net above [[$input getNet] getName] with room for the inverter"
+}
+
+# Incremental route of the two nets, with the adjustments of flow/route.tcl
+foreach {layer adjustment} {Metal2 0.6 Metal3 0.5 Metal4 0.0 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/${to}_congestion.rpt
+global_route -start_incremental
+set old_net [$input getNet]
+$input disconnect
+$input connect [lindex $best 0]
+foreach net [list $old_net [lindex $best 0]] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion_incremental.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/${to}_antennas.rpt]
+
+set markers 0
+if {[file exists $reports/${to}_drc.rpt]} {
+  set file [open $reports/${to}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts $report "input moved to [[lindex $best 0] getName], router DRC markers $markers, antenna violations $antennas"
+close $report
+write_db $build/$to.odb
+if {$markers > 0 || $antennas > 0} {
+  error "$to left $markers DRC markers and $antennas antenna violations"
+}
