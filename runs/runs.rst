@@ -19,4 +19,10 @@ route-02-eco.rst                  39c6294 sign-off        -0.382    -4.36      -
 route-03-pin-registers.rst        1d34345 global route    -0.437    -1.18      +0.050    2031     n/a   2.14
 route-03-pin-registers.rst        a916de5 global route    -0.597    -8.07      +0.050    79       n/a   2.15
 route-04-closure.rst              d930e22 sign-off        -0.240    -1.38      -0.126    0        0     2.39
+route-05-closure.rst (run 5)      f7d4406 ECO, cut off    -0.799    not kept   -0.281    0        n/a   not kept
+route-05-closure.rst (run 6)      680e957 placement, cut  +0.058    0          not run   not run  n/a   2.18
+route-05-closure.rst (run 7)      c07667e sign-off, part  -0.036    -0.060     +0.031    0        n/a   2.44
+route-05-closure.rst (run 8)      07f6b26 ECO, stopped    -0.170    -4.14      -0.103    0        n/a   2.44
+route-05-closure.rst (run 9)      4d114f6 sign-off, part  +0.007    0          +0.031    0        n/a   2.45
+route-05-closure.rst (run 11)     23b48d4 sign-off        +0.0065   0          +0.021    0        0     2.45
 ================================= ======= =============== ========= ========== ========= ======== ===== ================
