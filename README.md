@@ -8,7 +8,7 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 
 ## Status
 
-**Signed off.** The build of commit 23b48d4 ran through `make finish` (runs/route-05-closure.rst, run 11), and `make signoff`'s two parts ran on it from that commit: `signoff run signoff/iru_chip.toml --record` and the project's own checks. Its verdict was `SIGNOFF PASS iru_chip: 29 passed`, and every own check passed. The figures below are sign-off's from that run unless the row names another, and runs/signoff.csv holds its recorded figures. Nothing is on the pending list. RELEASE_LINE
+**Signed off.** The build of commit 23b48d4 ran through `make finish` (runs/route-05-closure.rst, run 11), and `make signoff`'s two parts ran on it from that commit: `signoff run signoff/iru_chip.toml --record` and the project's own checks. Its verdict was `SIGNOFF PASS iru_chip: 29 passed`, and every own check passed. The figures below are sign-off's from that run unless the row names another, and runs/signoff.csv holds its recorded figures. Nothing is on the pending list. **Release 1.0** is the commit that says so in this README: its figures come from the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --release` gave `SIGNOFF PASS iru_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults` (the release bars leave out the kit's extra DRC rules at this size, which the run above passed). The hand-off views of `make views` and the tables in doc/ come from the same build.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
