@@ -8,7 +8,7 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 
 ## Status
 
-**Signed off.** The build of commit 23b48d4 ran through `make finish` (runs/route-05-closure.rst, run 11), and `make signoff`'s two parts ran on it from that commit: `signoff run signoff/iru_chip.toml --record` and the project's own checks. Its verdict was `SIGNOFF PASS iru_chip: 29 passed`, and every own check passed. The figures below are sign-off's from that run unless the row names another, and runs/signoff.csv holds its recorded figures. Nothing is on the pending list. **Release 1.0** is the commit that says so in this README: its figures come from the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --release` gave `SIGNOFF PASS iru_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults` (the release bars leave out the kit's extra DRC rules at this size, which the run above passed). The hand-off views of `make views` and the tables in doc/ come from the same build.
+**Not signed off from a clean checkout.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder. Its figures below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched. A build of e424852 from an empty build folder (runs/release-1.0-rebuild.rst) reached -0.030 ns at global route where run 7 had -0.189 ns, -0.356 ns extracted after the route, -0.051 ns setup on 2 endpoints of the decoder's loop after the ECO, and its stream-out stopped on the fill's own check (Metal3 24.96% in the window beside the keep-out, under the deck's 25%). Release 1.1 replaces release 1.0 once a build from an empty build folder signs off. Until then the table gives run 11's figures.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -22,7 +22,7 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 | Slew, capacitance and fanout | within limits | run 11 sign-off | met |
 | C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload | met in RTL simulation |
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh | met |
-| About 30,000 cells (ceiling 60,000) | 53,609 logic cells after synthesis | synthesis of the reworked loops | above the estimate, under the ceiling |
+| About 30,000 cells (ceiling 60,000) | 56,770 logic cells after synthesis (127,414 cells with pads, macros, buffers and ties) | synthesis of run 7 and of the rebuild of e424852 | above the estimate, under the ceiling |
 | Starting utilization 46% | 48.0% planned on the outline frozen at RTL freeze (core 2207.52 um, die 2933.28 um) | floorplan | starting figure exceeded, outline held |
 | Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
 | Static IR drop 2% per rail | 0.80% on VDD, 0.53% on VSS; power 116.2 mW on the workload at typical | run 11 sign-off | met |
