@@ -29,7 +29,9 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DE
 STAGES := synth floorplan pdn place grt_trial
 
 synth_result := $(BUILD_DIR)/synth.v
-synth_inputs = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script
+# design.json itself is not an input, so that a change to its bench entry leaves synthesis alone
+RTL_INCLUDE_FILES = $(shell python3 -c "import json, glob; print(' '.join(sorted(f for d in json.load(open('$(DESIGN_JSON)'))['inc'] for f in glob.glob(d + '/*'))))" 2>/dev/null)
+synth_inputs = $(RTL_FILES) $(RTL_INCLUDE_FILES) flow/synth.tcl flow/abc.script
 define synth_recipe
 $(call run,$(YOSYS) -c flow/synth.tcl,synth)
 python3 flow/cell_count.py $(BUILD_DIR)/synth.v | tee $(BUILD_DIR)/reports/synth_cells.txt
@@ -90,9 +92,16 @@ define stage_rules
 $(BUILD_DIR)/.stamp_$(1): $$($(1)_inputs) FORCE | $(LOGS) $(BUILD_DIR)/reports
 	@python3 flow/stamp.py $$@ $$($(1)_inputs) -- $(SETTING_VALUES)
 
+# Each stage then lists the hash of every database, netlist, GDS and SPEF that it wrote, so that two builds can
+# be compared stage by stage (reports/stage_hashes.txt holds the stages in order).
 $$($(1)_result): $(BUILD_DIR)/.stamp_$(1)
 	@echo "== $(1)"
+	touch $(BUILD_DIR)/.start_$(1)
 	$$($(1)_recipe)
+	find $(BUILD_DIR) -maxdepth 1 -newer $(BUILD_DIR)/.start_$(1) \( -name '*.odb' -o -name '*.v' -o -name '*.gds' -o -name '*.spef' \) \
+	  -printf '%f\n' | sort | (cd $(BUILD_DIR) && xargs -r sha256sum) | sed 's/^/$(1) /' > $(BUILD_DIR)/reports/hash_$(1).txt
+	for stage in $(STAGES); do if [ -f $(BUILD_DIR)/reports/hash_$$$$stage.txt ]; then cat $(BUILD_DIR)/reports/hash_$$$$stage.txt; fi; done \
+	  > $(BUILD_DIR)/reports/stage_hashes.txt
 
 $(1): $$($(1)_result)
 endef
@@ -249,8 +258,8 @@ VIEWS_PORTS ?= 48
 .PHONY: views views-read views-selftest
 
 views: $(finish_result) | $(LOGS)
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(BUILD_DIR)/views_models
+	mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/views_models
 	cp $(finish_result) $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
 	cp $(SCAN_SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_scan_shift.sdc
@@ -258,6 +267,10 @@ views: $(finish_result) | $(LOGS)
 	$(call run,$(OPENROAD_PYTHON) flow/views_lef.py,views_lef)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run,env VIEWS_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl,views_timing_$$corner); \
+	done
+	for corner in $(VIEW_LIBERTY); do \
+	  $(call run,python3 flow/views_arcs.py $(BUILD_DIR)/views_models/$(DESIGN_TOP)_$$corner.lib \
+	    $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib,views_arcs_$$corner); \
 	done
 	$(MAKE) --no-print-directory views-read
 	ls -l $(VIEWS_DIR)
@@ -281,15 +294,19 @@ views-read: | $(LOGS)
 	if grep -h "VIEWS CHECK FAILED" $(LOGS)/views_read_*.log; then exit 1; fi
 	test $$(grep -h "^VIEWS READ" $(LOGS)/views_read_*.log | wc -l) -eq $$((3 + $(words $(VIEW_READINGS)) + $(words $(VIEW_LIBERTY))))
 
-# The view readers must reject a LEF with its bond pads under an obstruction, an empty Liberty and a netlist
-# without its core supply pads
+# The view readers must reject a LEF with its bond pads under an obstruction, an empty Liberty, the model writer's
+# Liberty with its wrong tx_clk_out arcs, a Liberty whose tx_clk_out falls on the rising edge of tx_clk and a
+# netlist without its core supply pads
 views-selftest: | $(LOGS)
 	rm -rf $(VIEWS_DIR)_damaged
 	mkdir -p $(VIEWS_DIR)_damaged
 	ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_DIR)_damaged/
-	rm $(VIEWS_DIR)_damaged/$(DESIGN_TOP).lef $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_typ_1p20V_25C.lib
+	rm $(VIEWS_DIR)_damaged/$(DESIGN_TOP).lef $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_typ_1p20V_25C.lib \
+	  $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_fast_1p32V_m40C.lib
 	sed '/^    LAYER TopMetal2 ;$$/a\      RECT 0 0 1000 1000 ;' $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(VIEWS_DIR)_damaged/$(DESIGN_TOP).lef
 	touch $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_typ_1p20V_25C.lib
+	sed '/pin("tx_clk_out")/,/^    }$$/s/timing_type : falling_edge;/timing_type : rising_edge;/' \
+	  $(VIEWS_DIR)/$(DESIGN_TOP)_fast_1p32V_m40C.lib > $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_fast_1p32V_m40C.lib
 	grep -v "^ sg13g2_IOPadVdd " $(VIEWS_DIR)/$(DESIGN_TOP).v > $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_no_vdd.v
 	if env VIEWS_DIR=$(VIEWS_DIR)_damaged VIEWS_READ=physical $(OPENROAD) flow/views_read.tcl > $(LOGS)/views_selftest_lef.log 2>&1; then \
 	  echo "views_read.tcl passed a LEF with its bond pads under an obstruction"; exit 1; \
@@ -300,6 +317,17 @@ views-selftest: | $(LOGS)
 	  echo "views_liberty.tcl passed an empty Liberty"; exit 1; \
 	fi
 	grep "VIEWS CHECK FAILED" $(LOGS)/views_selftest_liberty.log
+	if env VIEWS_LIBERTY=$(BUILD_DIR)/views_models/$(DESIGN_TOP)_slow_1p08V_125C.lib VIEWS_PORTS=$(VIEWS_PORTS) \
+	  sta -no_init -no_splash -exit flow/views_liberty.tcl > $(LOGS)/views_selftest_model.log 2>&1; then \
+	  echo "views_liberty.tcl passed the model writer's tx_clk_out arcs"; exit 1; \
+	fi
+	grep "VIEWS CHECK FAILED: .* tx_clk_out has a fall from the rising edge of tx_clk" $(LOGS)/views_selftest_model.log
+	grep "VIEWS CHECK FAILED: .* tx_clk_out has a negative delay" $(LOGS)/views_selftest_model.log
+	if env VIEWS_LIBERTY=$(VIEWS_DIR)_damaged/$(DESIGN_TOP)_fast_1p32V_m40C.lib VIEWS_PORTS=$(VIEWS_PORTS) \
+	  sta -no_init -no_splash -exit flow/views_liberty.tcl > $(LOGS)/views_selftest_edge.log 2>&1; then \
+	  echo "views_liberty.tcl passed a tx_clk_out that falls on the rising edge of tx_clk"; exit 1; \
+	fi
+	grep "VIEWS CHECK FAILED: .* tx_clk_out has no fall from the falling edge of tx_clk" $(LOGS)/views_selftest_edge.log
 	if env VIEWS_NETLISTS=$(VIEWS_DIR)_damaged/$(DESIGN_TOP)_no_vdd.v $(YOSYS) -c flow/views_netlist.tcl \
 	  > $(LOGS)/views_selftest_netlist.log 2>&1; then \
 	  echo "views_netlist.tcl passed a netlist without core supply pads"; exit 1; \

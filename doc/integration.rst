@@ -36,7 +36,7 @@ File                                           Contents                         
 ``iru_chip_scan_shift.sdc``                                                                           defined
 ============================================== ====================================================== ==========================================
 
-In the models tx_clk_out is an output timed from the rising edge of tx_clk, like the TX data from its falling edge, because the generated clock on that port cannot be carried into a Liberty cell. The model writer gives that pin two more arcs that do not describe the part: a fall from the rising edge of tx_clk (25.4 ns at the slow corner and 2 pF) and a rise from its falling edge with a negative delay. Only the rise from the rising edge (7.9 ns there) and the fall from the falling edge (8.5 ns) hold, and a tool that reads the models should be kept to those two. The supply ports appear in the models as pins without timing. The extraction uses the kit's nominal rules for the typical corner, and takes the capacitance 12% higher for the slow corner and 12% lower for the fast one, as the flow's timing does. The SDC files are the sign-off constraints. The board-side figures in them (input and output delays, 10 pF loads) are the requirements listed under Board below. The only drivers that a SPEF leaves without parasitics are those with no load (dummy clock tree loads, unused SRAM outputs) and the chip ports, which reach their pads through abutting bond pads with no wire.
+In the models tx_clk_out is an output timed from tx_clk like the TX data, because the generated clock on that port cannot be carried into a Liberty cell. Its rise is timed from the rising edge of tx_clk and its fall from the falling edge, and the pin has no other arcs. At the slow corner with a 10 pF load the two delays are 8.9 ns and 9.3 ns. The supply ports appear in the models as pins without timing. The extraction uses the kit's nominal rules for the typical corner, and takes the capacitance 12% higher for the slow corner and 12% lower for the fast one, as the flow's timing does. The SDC files are the sign-off constraints. The board-side figures in them (input and output delays, 10 pF loads) are the requirements listed under Board below. The only drivers that a SPEF leaves without parasitics are those with no load (dummy clock tree loads, unused SRAM outputs) and the chip ports, which reach their pads through abutting bond pads with no wire.
 
 Pads and bond order
 -------------------

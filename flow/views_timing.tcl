@@ -32,8 +32,9 @@ report_parasitic_annotation
 
 # The forwarded clock is a generated clock on the output port tx_clk_out. The model writer turns it into arcs from
 # that port to itself, which OpenSTA drops on reading, so the model is written without it and tx_clk_out gets its
-# arc from tx_clk like any other output.
+# arcs from tx_clk like any other output.
 delete_generated_clock [get_clocks tx_clk_out]
 
+# Raw model, made into the view by views_arcs.py
 set library ${top}_[dict get $corner library]
-write_timing_model -library_name $library -cell_name $top $views/$library.lib
+write_timing_model -library_name $library -cell_name $top $build/views_models/$library.lib
