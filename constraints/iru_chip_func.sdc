@@ -74,23 +74,28 @@ set_max_delay -ignore_clock_latency 7.5 -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # Clock-domain crossings
-# Each crossing ends in a two-flop synchronizer, or is data held stable behind a synchronized handshake. One
-# destination period bounds each, which keeps the bits of a Gray pointer within one capture cycle of each other.
-# Hold is not checked on them because the synchronizer absorbs it.
+# Each crossing ends in a two-flop synchronizer, or is data held stable behind a synchronized handshake. A Gray
+# pointer may change once every source period, and its bits must arrive within one such period of each other
+# and within one capture period, so each pointer crossing is bounded by the smaller of the two periods (7.5 ns
+# wherever core_clk is one side). Hold is not checked on them because the synchronizer absorbs it.
 
 # RX FIFO write pointer and overflow toggle into the core, core reset state and read pointer back
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # TX FIFO write pointer into tx_clk, read pointer back into the core
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 
 # SPI write and read-request toggles into the core, held read data back to the shift register
+# No pointer crosses from core_clk to spi_clk: the read acknowledge is one level into a synchronizer, and the
+# holding register is written at most 37.5 ns after the last address bit and loaded 320 ns after it, at the end
+# of the turnaround byte. Half an spi_clk period is the budget of an ordinary spi_clk path and leaves the held
+# data settled long before the load.
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks spi_clk]
