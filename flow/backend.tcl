@@ -78,8 +78,14 @@ proc read_registers {inst port} {
         lappend registers {*}[net_registers [$iterm getNet] $gates]
       }
     }
+    # Sorted by name, since the order of the handles' text follows the heap and changed from run to run, and
+    # with it the leaf that an SRAM clock pin went to where two leaves had equal room
     if {[llength $registers]} {
-      return [lsort -unique $registers]
+      set named {}
+      foreach register $registers {
+        dict set named [$register getName] $register
+      }
+      return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
     }
   }
   return {}
