@@ -296,6 +296,7 @@ module iru_decoder
 
   // Code outcome
   logic decode_go;
+  logic code_failed;
   logic lines_full;
   logic code_error;
   logic line_end;
@@ -303,7 +304,7 @@ module iru_decoder
   logic colour_next;
   logic change_next;
 
-  assign decode_go = state == DECODE & fill >= 6'd12 & ~(line_turn & ~line_ready);
+  assign decode_go = state == DECODE & fill >= 6'd12 & ~(line_turn & ~line_ready) & ~code_failed;
   assign lines_full = line_turn ? (lines == 8'(N - 1)) : (lines == 8'(N));
 
   always_comb begin
@@ -336,15 +337,29 @@ module iru_decoder
   end
 
   // Decode step
+  // A code error comes out of the reference search at the end of the loop, so it acts one cycle late through
+  // code_failed. That cycle decodes nothing, and the tile is then dropped as if in the cycle of the code. What
+  // the erroneous code itself wrote (mask, line registers, a line handed over) belongs to the dropped tile,
+  // which the next header clears.
   logic step_code;
   logic step_eol_start;
+  logic step_fault;
   logic step_error;
   logic step_line_end;
 
   assign step_code = decode_go & ~eol_top & code_hit;
   assign step_eol_start = decode_go & eol_top & line_start;
-  assign step_error = decode_go & ((eol_top & ~line_start) | (~eol_top & ~code_hit) | (step_code & ((line_start & lines_full) | code_error)));
-  assign step_line_end = step_code & line_end & ~step_error;
+  assign step_fault = decode_go & ((eol_top & ~line_start) | (~eol_top & ~code_hit) | (step_code & line_start & lines_full));
+  assign step_error = step_fault | code_failed;
+  assign step_line_end = step_code & line_end & ~step_fault;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_failed <= 1'b0;
+    end else begin
+      code_failed <= step_code & code_error & ~step_fault;
+    end
+  end
 
   // Terminator and search
   // A third EOL whose last bit is the first bit of a word may be the padding of an EOFB
@@ -464,8 +479,9 @@ module iru_decoder
         end
         DECODE: begin
           // The count only matters once DECODE is left, on an error or on the first EOL, and
-          // both start it from eol_top, so we load it every cycle to keep step_error off it.
-          eol_count <= {2'b00, eol_top};
+          // both start it from eol_top, so we load it every cycle to keep step_error off it. A
+          // late code error leaves after its code, before any EOL is taken.
+          eol_count <= {2'b00, eol_top & ~code_failed};
           if (step_error) begin
             state <= SEARCH;
           end else if (step_eol_start) begin
