@@ -54,6 +54,35 @@ set_clock_latency -$::env(GATE_CLOCK_LEAD) [get_pins -of_objects $gates -filter 
 # The margin covers what the clock tree and the routed wires took from the placed slack of the decoder's and
 # encoder's loops in the last route (0.35 ns).
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Repair rebuffers a critical net again on each pass, each time behind the last buffer, and left the encoder's
+# mode loop behind a chain of 24 two-drive buffers (+0.058 ns after legalization). Every buffer that drives only
+# the next one is taken out, and the paths are repaired again without new buffers.
+proc chained_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set chained [chained_buffers]
+puts "chained repair buffers removed: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -169,6 +198,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary [format "standard cells %d, of them %d buffers" $cells $buffers]
+puts $summary [format "chained repair buffers removed %d, left %d" [llength $chained] [llength [chained_buffers]]]
 puts $summary [format "cell and macro area %.0f um2, %.1f%% of the rows" [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
 close $summary
 
