@@ -212,13 +212,18 @@ own-scan-selftest: $(finish_result)
 own-xcheck: $(finish_result)
 	bash tests/xcheck/run.sh $(FINAL_NETLIST)
 
-# The check must fail when the chip is never reset
+# The check must fail when the chip is never reset, and when one RX word of its traffic is unknown
 own-xcheck-selftest: $(finish_result)
 	if XCHECK_BUILD=$(abspath build/xcheck_selftest) XCHECK_ARGS=+no_reset bash tests/xcheck/run.sh $(FINAL_NETLIST) \
 	  > $(LOGS)/xcheck_selftest.log 2>&1; then \
 	  echo "the four-state check passed a chip that was never reset"; exit 1; \
 	fi
 	grep "XCHECK FAIL" $(LOGS)/xcheck_selftest.log
+	if XCHECK_BUILD=$(abspath build/xcheck_selftest_word) XCHECK_ARGS=+x_word bash tests/xcheck/run.sh $(FINAL_NETLIST) \
+	  > $(LOGS)/xcheck_selftest_word.log 2>&1; then \
+	  echo "the four-state check passed traffic with an unknown RX word"; exit 1; \
+	fi
+	grep "XCHECK FAIL" $(LOGS)/xcheck_selftest_word.log
 
 own-floorplan: $(finish_result)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --final $(BUILD_DIR)/final.odb

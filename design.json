@@ -85,7 +85,8 @@
       "+test=reset_mid",
       "+test=registers",
       "+test=records",
-      "+test=idle"
+      "+test=idle",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

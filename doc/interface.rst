@@ -219,3 +219,7 @@ Scan test
 ---------
 
 With test_mode and scan_en high, the part shifts four scan chains on core_clk at up to 25 MHz. Chains 0 to 3 enter on rx_data[3:0] and leave on tx_data[3:0]. With test_mode high all flops run on core_clk, and rst_n reaches every flop directly, so that shifting never resets the part.
+
+With test_mode high and scan_en low, the flops capture as in normal use, and the ports work on core_clk in place of rx_clk and tx_clk. RX words are captured on the rising edge of core_clk, and must be valid from 4.0 ns after the previous rising edge until 1.0 ns after the capturing one, as on rx_clk. TX words are launched on the falling edge of core_clk on tx_data[15:4] and tx_valid, while tx_data[3:0] carry the chain outputs and tx_clk_out still forwards tx_clk. A pulse on rst_n resets the part as in normal use, even when no clock edge falls inside it. In test mode the SPI shift logic is cleared by rst_n and not by spi_cs_n, so the register port is used in normal mode only.
+
+test_mode may change only while rst_n is high, no word or SPI frame is moving, and core_clk, rx_clk, tx_clk and spi_clk are all low. The test clock multiplexers are plain multiplexers, and a change at any other time can pass a short clock pulse.

@@ -185,6 +185,7 @@ module iru_chip_tb;
 
   // TX receiver
   bit  tx_check         = 1'b0;
+  logic [15:0] tx_data_mask = 16'hffff;
   int  tx_after_stop    = 0;
   int  tx_after_stop_max = 0;
   real tx_launch_ns     = 0.0;
@@ -428,7 +429,7 @@ module iru_chip_tb;
       if (tx_valid === 1'b1) begin
         if (tx_received >= tx_count) begin
           fail($sformatf("TX word %h beyond the %0d expected words", tx_data, tx_count));
-        end else if (tx_data !== tx_expect[tx_received]) begin
+        end else if ((tx_data & tx_data_mask) !== (tx_expect[tx_received] & tx_data_mask)) begin
           fail($sformatf("TX word %0d (tile %0d) is %h, expected %h", tx_received,
                          tile_of_word(tx_received), tx_data, tx_expect[tx_received]));
         end
@@ -1443,6 +1444,51 @@ module iru_chip_tb;
       $display("idle: overhead %0d decode, %0d encode", decode_overhead, encode_overhead);
     endtask
 
+    // The test clock multiplexers are plain multiplexers, so test_mode
+    // changes only while every clock into them is low
+    static task set_test_mode(input logic level);
+      do begin
+        @(negedge core_clk);
+        #0.1;
+      end while (rx_clk !== 1'b0 || tx_clk !== 1'b0 || spi_clk !== 1'b0);
+      test_mode = level;
+      tx_data_mask = level ? 16'hfff0 : 16'hffff;
+    endtask
+
+    // Tiles with every domain on core_clk, then a reset pulse in the middle of
+    // a tile and a normal run after it. The first pulse holds no clock edge,
+    // the second only a falling edge and the third a rising edge as well.
+    static task run_test_mode();
+      real pulse_start [0:2];
+      real pulse_width [0:2];
+      pulse_start = '{1.5, 3.0, 3.0};
+      pulse_width = '{2.0, 2.0, 6.0};
+
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        write_reg(CONTROL, BOTH_ENABLED);
+        set_test_mode(1'b1);
+        load_case((pulse == 0) ? "corners" : "short");
+        rx_enable = 1'b1;
+        wait_tx_done(200_000.0);
+
+        load_case("short");
+        wait_tx_words(rec_tx_end[tile_count - 3] + 2, 50_000.0);
+        @(posedge core_clk);
+        #(pulse_start[pulse]);
+        rst_n = 1'b0;
+        #(pulse_width[pulse]);
+        rst_n = 1'b1;
+        wait_ready();
+        #100.0;
+
+        set_test_mode(1'b0);
+        expect_reset_values();
+        load_case("short");
+        finish_short_case();
+      end
+      $display("test_mode: 3 reset pulses, overhead %0d decode, %0d encode", decode_overhead, encode_overhead);
+    endtask
+
   endclass
 
   // Watchdog
@@ -1530,7 +1576,22 @@ module iru_chip_tb;
   // RX source, 2 ns after the edge
   always @(posedge rx_clk) begin
     #2.0;
-    steps::rx_launch();
+    if (!test_mode) begin
+      steps::rx_launch();
+    end
+  end
+
+  // In test mode the RX port samples on core_clk. The source drives junk from
+  // 1.0 ns after each edge and the word from 4.0 ns, the ends of the RX valid
+  // window, so a port that sampled on the falling edge would take the junk.
+  always @(posedge core_clk) begin
+    if (test_mode) begin
+      #1.0;
+      rx_data = steps::random_word()[15:0];
+      rx_valid = steps::random_word()[0];
+      #3.0;
+      steps::rx_launch();
+    end
   end
 
   // TX receiver
@@ -1539,7 +1600,14 @@ module iru_chip_tb;
   end
 
   always @(posedge tx_clk_out) begin
-    if (tx_check && rst_n === 1'b1) begin
+    if (tx_check && rst_n === 1'b1 && !test_mode) begin
+      steps::tx_sample();
+    end
+  end
+
+  // The TX port launches on the falling edge of core_clk in test mode
+  always @(posedge core_clk) begin
+    if (tx_check && rst_n === 1'b1 && test_mode) begin
       steps::tx_sample();
     end
   end
@@ -1649,6 +1717,7 @@ module iru_chip_tb;
       "registers": steps::run_registers();
       "records":   steps::run_records();
       "idle":      steps::run_idle();
+      "test_mode": steps::run_test_mode();
       default: steps::fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,12 +1,14 @@
 `timescale 1ns / 1ps
 
-// Four-state reset check of the chip pins
+// Four-state check of the chip pins, from reset through a few tiles
 module iru_chip_xcheck_tb;
 
   localparam real RESET_NS    = 600.0;
   localparam real SETTLED_NS  = 300.0;
   localparam real RUN_NS      = 20000.0;
   localparam real SPI_HALF_NS = 20.0;
+  localparam real TRAFFIC_NS  = 60000.0;
+  localparam int  CASE_WORDS  = 4096;
 
   // Registers
   localparam logic [6:0] ID                  = 7'h00;
@@ -15,9 +17,15 @@ module iru_chip_xcheck_tb;
   localparam logic [6:0] STATUS              = 7'h03;
   localparam logic [6:0] IRQ_STATUS          = 7'h04;
   localparam logic [6:0] IRQ_ENABLE          = 7'h05;
+  localparam logic [6:0] TILES_DECODED       = 7'h06;
+  localparam logic [6:0] TILES_ENCODED       = 7'h07;
+  localparam logic [6:0] DECODE_ERRORS       = 7'h08;
   localparam logic [6:0] HEADER_ERRORS       = 7'h09;
+  localparam logic [6:0] RECORD_CONTROL      = 7'h0B;
   localparam logic [6:0] DECODE_MAX_OVERHEAD = 7'h0C;
+  localparam logic [6:0] ENCODE_MAX_OVERHEAD = 7'h0D;
   localparam logic [6:0] DECODE_RECORD_INFO  = 7'h10;
+  localparam logic [6:0] ENCODE_RECORD_STALLS = 7'h17;
 
   logic        core_clk  = 1'b0;
   logic        rst_n     = 1'b0;
@@ -63,6 +71,14 @@ module iru_chip_xcheck_tb;
   bit  checking = 1'b0;
   real release_ns;
 
+  // Tiles of the short case, and the TX words expected back
+  logic [31:0] rx_words [0:CASE_WORDS-1];
+  logic [31:0] tx_words [0:CASE_WORDS-1];
+  int  rx_total    = 0;
+  int  tx_total    = 0;
+  int  tx_received = 0;
+  bit  tx_checking = 1'b0;
+
   // The host drives spi_cs_n high shortly after power-up. The SPI frame clear
   // then sees an edge: in RTL an asynchronous clear that is low from time zero
   // acts only at a clock edge, and spi_clk runs only inside a frame.
@@ -98,11 +114,11 @@ module iru_chip_xcheck_tb;
     if ($isunknown(tx_clk_out)) fail($sformatf("tx_clk_out is %b %s", tx_clk_out, where));
     if ($isunknown(spi_miso)) fail($sformatf("spi_miso is %b %s", spi_miso, where));
     if ($isunknown(irq)) fail($sformatf("irq is %b %s", irq, where));
-    if (tx_valid === 1'b1 && $isunknown(tx_data)) fail($sformatf("tx_data is %h with tx_valid high %s", tx_data, where));
+    if ($isunknown(tx_data)) fail($sformatf("tx_data is %h %s", tx_data, where));
   endtask
 
   // Every edge of a control output, and each clock edge, is looked at
-  always @(rx_stop or tx_valid or tx_clk_out or spi_miso or irq) begin
+  always @(rx_stop or tx_valid or tx_clk_out or spi_miso or irq or tx_data) begin
     if (checking) begin
       #0.01;
       check_pins("after a change");
@@ -172,8 +188,51 @@ module iru_chip_xcheck_tb;
     rx_valid = 1'b0;
   endtask
 
+  // Case words, each sent only while rx_stop is low. +x_word sends the tenth
+  // word with every bit unknown, so that the check is seen to fail on traffic.
+  task automatic send_case();
+    for (int i = 0; i < rx_total; i++) begin
+      do begin
+        @(posedge rx_clk);
+        #2.0;
+        rx_valid = 1'b0;
+      end while (rx_stop !== 1'b0);
+      rx_data = rx_words[1 + i][15:0];
+      if (i == 9 && $test$plusargs("x_word")) begin
+        rx_data = 16'hxxxx;
+      end
+      rx_valid = 1'b1;
+    end
+    @(posedge rx_clk);
+    #2.0;
+    rx_valid = 1'b0;
+  endtask
+
+  // TX receiver
+  always @(posedge tx_clk_out) begin
+    if (tx_checking && tx_valid === 1'b1) begin
+      if (tx_received >= tx_total) begin
+        fail($sformatf("TX word %h beyond the %0d expected", tx_data, tx_total));
+      end else if (tx_data !== tx_words[1 + tx_received][15:0]) begin
+        fail($sformatf("TX word %0d is %h, expected %h", tx_received, tx_data, tx_words[1 + tx_received][15:0]));
+      end
+      tx_received++;
+    end
+  end
+
   initial begin
     logic [31:0] value;
+    real traffic_ns;
+
+    $readmemh("tests/cases/short.rx.hex", rx_words);
+    $readmemh("tests/cases/short.tx.hex", tx_words);
+    rx_total = int'(rx_words[0]);
+    tx_total = int'(tx_words[0]);
+    if ($isunknown(rx_words[0]) || $isunknown(tx_words[0]) || rx_total <= 0 || tx_total <= 0
+        || rx_total >= CASE_WORDS || tx_total >= CASE_WORDS) begin
+      $display("XCHECK FAIL: tests/cases/short.rx.hex or short.tx.hex holds no usable count");
+      $finish;
+    end
 
     // rst_n low from time zero; the checks start once reset has acted
     // +no_reset leaves rst_n high, so that the check is seen to fail.
@@ -206,6 +265,29 @@ module iru_chip_xcheck_tb;
     expect_reg(HEADER_ERRORS, 32'h4);
     read_reg(IRQ_STATUS, value);
     if (irq !== 1'b1) fail($sformatf("irq is %b with IRQ_STATUS %h enabled", irq, value));
+
+    // Tiles through the whole part
+    write_reg(CONTROL, 32'h3);
+    tx_checking = 1'b1;
+    traffic_ns = $realtime;
+    send_case();
+    while (tx_received < tx_total && $realtime - traffic_ns < TRAFFIC_NS) begin
+      read_reg(STATUS, value);
+    end
+    if (tx_received != tx_total) begin
+      fail($sformatf("%0d of %0d TX words after %0.0f us of traffic", tx_received, tx_total, TRAFFIC_NS / 1000.0));
+    end
+    expect_reg(TILES_DECODED, 32'h3);
+    expect_reg(TILES_ENCODED, 32'h3);
+    expect_reg(DECODE_ERRORS, 32'h0);
+    expect_reg(HEADER_ERRORS, 32'h4);
+    write_reg(RECORD_CONTROL, 32'h3);
+    for (logic [6:0] address = DECODE_RECORD_INFO; address <= ENCODE_RECORD_STALLS; address++) begin
+      read_reg(address, value);
+    end
+    read_reg(DECODE_MAX_OVERHEAD, value);
+    read_reg(ENCODE_MAX_OVERHEAD, value);
+
     write_reg(IRQ_STATUS, 32'h7f);
     read_reg(DECODE_MAX_OVERHEAD, value);
     read_reg(DECODE_RECORD_INFO, value);
@@ -216,8 +298,8 @@ module iru_chip_xcheck_tb;
     if (irq !== 1'b0) fail("irq still high after IRQ_STATUS was cleared");
 
     if (errors == 0) begin
-      $display("XCHECK PASS: no unknown control output from %0.0f ns to %0.0f ns, reset released at %0.0f ns",
-               SETTLED_NS, $realtime, release_ns);
+      $display("XCHECK PASS: no unknown output from %0.0f ns to %0.0f ns, reset released at %0.0f ns, %0d TX words as expected",
+               SETTLED_NS, $realtime, release_ns, tx_received);
     end else begin
       $display("XCHECK FAIL: %0d errors", errors);
     end
@@ -226,7 +308,7 @@ module iru_chip_xcheck_tb;
 
   // Watchdog
   initial begin
-    #(RESET_NS + RUN_NS + 20_000.0);
+    #(RESET_NS + RUN_NS + TRAFFIC_NS + 20_000.0);
     $display("XCHECK FAIL: watchdog");
     $finish;
   end

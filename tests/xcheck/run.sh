@@ -1,5 +1,6 @@
 #!/bin/bash
-# Four-state reset check in Icarus, on the RTL or on a netlist given as the argument
+# Four-state check of the chip pins in Icarus, from reset through a few tiles, on the RTL or on a netlist given as
+# the argument. XCHECK_ARGS=+no_reset and XCHECK_ARGS=+x_word must make it fail.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
