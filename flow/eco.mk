@@ -4,11 +4,12 @@ STAGES += eco
 
 # Timing ECO on the routed database, which keeps its routing: slew and setup at func slow twice, the second time on
 # the extracted result of the first, then hold at both corners in func and in scan_shift, each followed by an
-# incremental route of the changed nets. Extraction runs in sessions of its own, and the timing before and after
-# in sessions of one mode and one corner.
+# incremental route of the changed nets. Each repair session extracts its own result, and a setup session whose
+# extracted setup is worse than its input's passes the input on instead. The route is extracted in a session of
+# its own, and the timing before and after runs in sessions of one mode and one corner.
 ECO_TIMING := func:slow func:fast scan_shift:slow scan_shift:fast
 eco_result := $(BUILD_DIR)/eco.odb
-eco_inputs = $(route_result) $(BACKEND_SCRIPTS) flow/eco.mk flow/eco.tcl scripts/check_eco_wires.py
+eco_inputs = $(route_result) $(BACKEND_SCRIPTS) flow/eco.mk flow/eco.tcl flow/eco_spef.py scripts/check_eco_wires.py
 define eco_recipe
 $(call run,env ECO_STEP=extract ECO_FROM=route $(OPENROAD) flow/eco.tcl,eco_extract)
 $(call run,env ECO_STEP=setup ECO_FROM=route ECO_TO=eco_setup_1 ECO_MODE=func /usr/bin/time -v $(OPENROAD) flow/eco.tcl,eco_setup_1)

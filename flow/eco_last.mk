@@ -6,7 +6,8 @@ STAGES += eco_last
 # second setup session of run 7 reached +0.077 ns by its estimates and -0.036 ns extracted, on two endpoints of
 # the decoder's loop, and each session starts again from the extraction of the one before.
 eco_last_result := $(BUILD_DIR)/eco_last.odb
-eco_last_inputs = $(eco_result) $(BACKEND_SCRIPTS) flow/eco_last.mk flow/eco.tcl scripts/check_eco_wires.py
+eco_last_inputs = $(eco_result) $(BACKEND_SCRIPTS) flow/eco_last.mk flow/eco.tcl flow/eco_spef.py \
+  scripts/check_eco_wires.py
 define eco_last_recipe
 $(call run,env ECO_STEP=setup ECO_FROM=eco_scan_hold ECO_TO=eco_setup_3 ECO_MODE=func /usr/bin/time -v $(OPENROAD) flow/eco.tcl,eco_setup_3)
 $(call run,env ECO_STEP=hold ECO_FROM=eco_setup_3 ECO_TO=eco_hold_2 ECO_MODE=func /usr/bin/time -v $(OPENROAD) flow/eco.tcl,eco_hold_2)
