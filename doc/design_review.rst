@@ -1,7 +1,7 @@
 Monadnock-IRU design review
 ===========================
 
-The plan was checked against the requirements before any design work, by working concrete cases through it step by step: in ordinary operation, at its limits, on errors and mode changes, and against its budgets for area, routing, timing, pads and power. Each fault below was shown with a failing case, and the plan was then fixed. R1 to R14 come from the first reading, and C1 to C6 from a second reading of the revised plan.
+The plan was checked against the requirements before any design work, by working concrete cases through it step by step: in ordinary operation, at its limits, on errors and mode changes, and against its budgets for area, routing, timing, pads and power. Each fault below was shown with a failing case, and the plan was then fixed. R1 to R14 come from the first reading, C1 to C7 from a second reading of the revised plan, and D1 to D6 from a review of release 1.0.
 
 In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chip_tb.sv, the model tests are in model/test_model.py, and the store unit bench is tests/iru_store_tb.sv.
 
@@ -141,5 +141,41 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - high
      - Each bank copies its request and write data into falling-edge registers at its pins, which give the SRAM half a cycle of hold. Read latency stays at 4 cycles.
      - scripts/check_banks.sh on the routed database, and the store unit bench's latency per bank
+   * - D1
+     - The throughput goals named figures other than the bench's own
+     - The limits named bench_max_decode_overhead_cycles and bench_max_encode_overhead_cycles, a largest value over runs that the sign-off command derives, not the figures that the bench prints as FIGURE decode_overhead_cycles and FIGURE encode_overhead_cycles (bench_decode_overhead_cycles and bench_encode_overhead_cycles in sign-off).
+     - medium
+     - The limits name the figures that the bench prints.
+     - ``signoff run --only lock,bench,goals``: both goals judged against their figures (-122 and 8 cycles, at most 16)
+   * - D2
+     - Gray pointers from core_clk were bounded by the destination's period
+     - The read pointers into rx_clk and the write pointer into tx_clk were bounded by 10 ns, but core_clk can change a pointer every 7.5 ns, so two successive values could arrive skewed by more than one source period and a synchronizer could see a code that is neither.
+     - medium
+     - Each pointer crossing is bounded by the smaller of its two periods (7.5 ns). The SPI read data keeps 20 ns, because the holding register is written at most 37.5 ns after the last address bit and loaded 320 ns after it.
+     - constraints/iru_chip_func.sdc, sign-off timing of the crossings in func
+   * - D3
+     - Mutants survived with only an argument for their equivalence
+     - Six mutants survived the draws (the RX clock multiplexer's input inverted, the RX write Gray synchronizer's first stage and pair 3's request enable without reset, the SPI command valid without reset, an encode cycle counter bit stuck, a store release condition stuck).
+     - medium
+     - A test-mode run with every domain on core_clk and rst_n pulses mid-tile catches the first two. The cycle counter bit and the command valid are equivalent at the ports by model checking. The release condition and the request enable change nothing that an output reads, as argued in the run record, and stay as survivors.
+     - ``test=test_mode``, the mutant draws (29 of 30 and 17 of 20)
+   * - D4
+     - The hand-off Liberty views carried two arcs that the part does not have
+     - The model writer gave tx_clk_out a fall from the rising edge of tx_clk (25.4 ns at the slow corner) and a rise from its falling edge with a negative delay, so a tool reading the views would time the forwarded clock wrongly.
+     - medium
+     - flow/views_arcs.py removes them from every view, and the view reader fails a tx_clk_out arc from the wrong edge, a missing or negative one.
+     - ``make views`` and ``make views-selftest`` (the raw model and a relabelled arc are rejected)
+   * - D5
+     - The ECO had no answer for an antenna that a diode does not mend
+     - A pin left at an antenna ratio of 296 after three diode rounds stopped the first ECO session, and the stage with it.
+     - medium
+     - A buffer is placed beside each pin that the diode rounds leave over the limit, and the nets are routed again. The session still stops if a violation remains.
+     - the ECO session on that case (0 violations, 0 router markers)
+   * - D6
+     - The flow did not repeat from its commit
+     - Two builds of the same inputs hung five SRAM clock pins on different leaves, because the SRAM read registers were sorted by the text of their database handles, and every database after the clock tree differed.
+     - high
+     - The registers are sorted by name, and each stage writes the hash of every database it wrote, so two builds compare stage by stage.
+     - two builds from empty build folders, compared stage by stage in the run record
 
 Two figures in the plan were also corrected. Eight lines can decode in 8 cycles, not 16, and the store traffic still fits because the L term allows 16 cycles for them. The forwarded TX clock needs about 2 ns of delay at the slow corner, not a short one.
