@@ -93,13 +93,16 @@ $(BUILD_DIR)/.stamp_$(1): $$($(1)_inputs) FORCE | $(LOGS) $(BUILD_DIR)/reports
 	@python3 flow/stamp.py $$@ $$($(1)_inputs) -- $(SETTING_VALUES)
 
 # Each stage then lists the hash of every database, netlist, GDS and SPEF that it wrote, so that two builds can
-# be compared stage by stage (reports/stage_hashes.txt holds the stages in order).
+# be compared stage by stage (reports/stage_hashes.txt holds the stages in order). A SPEF's date line is left
+# out of its hash.
 $$($(1)_result): $(BUILD_DIR)/.stamp_$(1)
 	@echo "== $(1)"
 	touch $(BUILD_DIR)/.start_$(1)
 	$$($(1)_recipe)
-	find $(BUILD_DIR) -maxdepth 1 -newer $(BUILD_DIR)/.start_$(1) \( -name '*.odb' -o -name '*.v' -o -name '*.gds' -o -name '*.spef' \) \
-	  -printf '%f\n' | sort | (cd $(BUILD_DIR) && xargs -r sha256sum) | sed 's/^/$(1) /' > $(BUILD_DIR)/reports/hash_$(1).txt
+	for file in $$$$(find $(BUILD_DIR) -maxdepth 1 -newer $(BUILD_DIR)/.start_$(1) \( -name '*.odb' -o -name '*.v' -o -name '*.gds' \
+	  -o -name '*.spef' \) -printf '%f\n' | sort); do \
+	  echo "$(1) $$$$(grep -av '^\*DATE' $(BUILD_DIR)/$$$$file | sha256sum | cut -d' ' -f1)  $$$$file"; \
+	done > $(BUILD_DIR)/reports/hash_$(1).txt
 	for stage in $(STAGES); do if [ -f $(BUILD_DIR)/reports/hash_$$$$stage.txt ]; then cat $(BUILD_DIR)/reports/hash_$$$$stage.txt; fi; done \
 	  > $(BUILD_DIR)/reports/stage_hashes.txt
 

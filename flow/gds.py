@@ -89,14 +89,17 @@ if not rooms:
     sys.exit("the seal ring encloses no room")
 seal_inner = db.Region(min(rooms, key=lambda polygon: polygon.area()))
 
+# Without time stamps, so that two builds of the same database give the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
 unfilled = f"{build}/final_unfilled.gds"
-chip.write(unfilled)
+chip.write(unfilled, options)
 
 # Fill. The process-monitor corner stays empty on every layer, so it is left out of the fill area and takes
 # no nofill marker.
 macros = {env["BANK_MACRO"], env["FIFO_MACRO"]}
 faults = fill.fill_chip(chip, chip_top, db.DBox(*die), seal_inner, keepouts, macros, seal_cells,
                         int(env.get("NUM_THREADS", "4")), f"{build}/reports/fill.txt")
-chip.write(f"{build}/final.gds")
+chip.write(f"{build}/final.gds", options)
 if faults:
     sys.exit(f"fill misses {len(faults)} density limits of the kit's deck, see reports/fill.txt")
