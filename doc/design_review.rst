@@ -157,7 +157,7 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - Mutants survived with only an argument for their equivalence
      - Six mutants survived the draws (the RX clock multiplexer's input inverted, the RX write Gray synchronizer's first stage and pair 3's request enable without reset, the SPI command valid without reset, an encode cycle counter bit stuck, a store release condition stuck).
      - medium
-     - A test-mode run with every domain on core_clk and rst_n pulses mid-tile catches the first two. The cycle counter bit and the command valid are equivalent at the ports by model checking. The release condition and the request enable change nothing that an output reads, as argued in the run record, and stay as survivors.
+     - A test-mode run with every domain on core_clk and rst_n pulses mid-tile catches the first two. The cycle counter bit and the command valid were shown equivalent at the ports by unbounded model checking (PDR), in runs that the repository does not keep. The release condition and the request enable change nothing that an output reads, as argued in the run record, and stay as survivors.
      - ``test=test_mode``, the mutant draws (29 of 30 and 17 of 20)
    * - D4
      - The hand-off Liberty views carried two arcs that the part does not have

@@ -26,4 +26,5 @@ route-05-closure.rst (run 8)      07f6b26 ECO, stopped    -0.170    -4.14      -
 route-05-closure.rst (run 9)      4d114f6 sign-off, part  +0.007    0          +0.031    0        n/a   2.45
 route-05-closure.rst (run 11)     23b48d4 sign-off        +0.0065   0          +0.021    0        0     2.45
 release-1.0-rebuild.rst           e424852 GDS, stopped    -0.051    -0.080     +0.025    0        n/a   not kept
+release-1.1.rst (builds A and B)  d2e3db5 timing ECO      +0.084    0          +0.023    0        n/a   not kept
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

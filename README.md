@@ -8,7 +8,9 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 
 ## Status
 
-**Not signed off from a clean checkout.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder. Its figures below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched. A build of e424852 from an empty build folder (runs/release-1.0-rebuild.rst) reached -0.030 ns at global route where run 7 had -0.189 ns, -0.356 ns extracted after the route, -0.051 ns setup on 2 endpoints of the decoder's loop after the ECO, and its stream-out stopped on the fill's own check (Metal3 24.96% in the window beside the keep-out, under the deck's 25%). Release 1.1 replaces release 1.0 once a build from an empty build folder signs off. Until then the table gives run 11's figures.
+**Not signed off.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst). Its figures in the table below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched, and a build of e424852 from an empty build folder ended at -0.051 ns of setup and stopped on the fill's own density check.
+
+Release 1.1 is being built from the current commit (runs/release-1.1.rst). The flow now repeats: two builds from empty build folders wrote identical databases through the timing ECO. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, and the fill aims 2 points inside the deck's limits. Those builds placed at +0.302 ns, routed at -0.549 ns extracted and reached +0.084 ns setup and +0.023 ns hold after the timing ECO, at func slow and at the fast corner. No sign-off run has been made on them, so the table still gives run 11's figures, from the build of 23b48d4, whose decoder differs from the current one.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -22,7 +24,7 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 | Slew, capacitance and fanout | within limits | run 11 sign-off | met |
 | C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload | met in RTL simulation |
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh | met |
-| About 30,000 cells (ceiling 60,000) | 56,770 logic cells after synthesis (127,414 cells with pads, macros, buffers and ties) | synthesis of run 7 and of the rebuild of e424852 | above the estimate, under the ceiling |
+| About 30,000 cells (ceiling 60,000) | 57,748 logic cells after synthesis (129,228 cells with pads, macros, buffers and ties); run 11's synthesis had 56,770 | synthesis of the current commit (release 1.1 builds) | above the estimate, under the ceiling |
 | Starting utilization 46% | 48.0% planned on the outline frozen at RTL freeze (core 2207.52 um, die 2933.28 um) | floorplan | starting figure exceeded, outline held |
 | Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
 | Static IR drop 2% per rail | 0.80% on VDD, 0.53% on VSS; power 116.2 mW on the workload at typical | run 11 sign-off | met |
@@ -31,7 +33,7 @@ The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/imag
 | DRC, seal ring and fill | 0 markers from the kit's rules, fill densities included, on the GDS with seal ring and the project's own fill | run 11 sign-off | met |
 | Die area at most 8,610,000 um2 | 8,604,100 um2 | run 11 sign-off | met |
 
-Known weaknesses, none of which sign-off judges: the mutant draws pass with 3 survivors over all modules and 3 in control logic (runs/route-05-closure.rst), the Liberty views carry two spurious tx_clk_out arcs from the model writer (doc/integration.rst), and the ECO's antenna repair has no fallback for a pin that a diode does not mend (run 8).
+Known weaknesses: the mutant draws pass with one survivor over all modules and three in control logic, two of them shown equivalent at the ports by model checking runs that the repository does not keep, and two argued (doc/design_review.rst, D3); Metal2 in the fill window beside the keep-out reaches 25.74% against an aim of 27% (the deck's limit is 25%); the decoder's and encoder's loop registers are not clocked from common leaves, and the placed +0.3 ns of the loops did not survive the route; the ECO's hold estimate ran 0.1 ns pessimistic in one session.
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
@@ -51,7 +53,7 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
-Each flow stage reruns only when the content of its inputs or settings changes. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3.5 hours (run 7 with the two later stages of runs 9 and 11), `make signoff` 69 minutes with its two parts side by side, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
+Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3.5 hours (run 7 with the two later stages of runs 9 and 11), `make signoff` 69 minutes with its two parts side by side, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
 
 ## Layout of the repository
 
