@@ -84,7 +84,13 @@ eco_setup_1     -0.549 ns    +0.096 ns    +0.084 ns    97 cells, 719 nets, 3 rep
 eco_setup_2     +0.084 ns    +0.084 ns    +0.081 ns    worse than its input: input passed on
 eco_hold        +0.084 ns    +0.084 ns    +0.084 ns    hold -0.114 to +0.042 ns, 401 cells
 eco_scan_hold   +0.694 ns    +0.694 ns    +0.694 ns    scan hold -0.075 to +0.050 ns, 10 cells
+eco_setup_3     +0.084 ns    +0.084 ns    +0.081 ns    worse than its input: input passed on
+eco_hold_2      +0.084 ns    +0.084 ns    +0.084 ns    hold +0.050 ns estimated and extracted
 =============== ============ ============ ============ ========================================
+
+After the last ECO stage the extracted timing was +0.084 ns setup and +0.086 ns hold at func slow, +0.034 ns
+hold at func fast, and +0.694 ns setup and +0.023 ns hold in scan_shift (slow and fast). The last ECO stage's
+databases and SPEF files were again identical in both builds.
 
 Every setup estimate came within 0.012 ns of the extraction after it, against 0.14 to 0.16 ns in the release 1.0
 rebuild. The hold estimate of eco_hold was 0.104 ns pessimistic (-0.062 estimated, +0.042 ns extracted), and no
