@@ -108,5 +108,19 @@ GDS. The extra-rules deck, which holds the spacing rules of the new GatPoly squa
 Not done
 --------
 
-The builds went on to the last ECO, the clock ECO and the stream-out when this record was written, and no
-sign-off run has been made on either. Release 1.1 is therefore not yet signed off.
+No sign-off run has been made on either build, so release 1.1 is not yet signed off.
+
+Clock ECO and stream-out
+------------------------
+
+Both builds ran on through the clock ECO and the stream-out. The clock ECO moved the falling-edge bank registers'
+inverter from a leaf 0.833 ns late to clknet_1_0_0_core_clk_core, with 0 router markers. The final timing of the
+flow was +0.084 ns setup and +0.086 ns hold at func slow, +0.034 ns hold at func fast, and +0.694 / +0.023 ns in
+scan_shift. The TX window was +0.611 / +1.261 ns (setup / hold) at the slow corner and +0.382 / +2.554 ns at the
+fast one. The fill's lowest windows, all at (400, 400) um, were Activ 29.57%, Metal1 32.21%, Metal2 25.73% (under
+its aim of 27%), Metal3 28.90%, Metal4 30.85%, Metal5 29.67%, TopMetal1 30.18% and TopMetal2 29.79%.
+
+final.odb, final.v, the final SPEF files and the unfilled GDS had the same hashes in both builds. final.gds and the
+kit's seal ring differed in their bytes, and KLayout's layout comparison found their geometry identical, so the
+difference lies in the records that the kit's seal ring script writes (its time stamps), not in the layout. The
+routed picture in runs/routed.png is build A's.
