@@ -4,13 +4,13 @@ Monadnock-IRU is a bi-level image rotation coprocessor for copiers. It takes 128
 
 ![Routed chip](runs/routed.png)
 
-The routed chip of the build of commit 23b48d4 (2.93 mm die), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
+The routed chip of build A of release 1.1 (runs/release-1.1.rst, stage inputs of commit de90467), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
 
 ## Status
 
 **Not signed off.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst). Its figures in the table below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched, and a build of e424852 from an empty build folder ended at -0.051 ns of setup and stopped on the fill's own density check.
 
-Release 1.1 is being built from the current commit (runs/release-1.1.rst). The flow now repeats: two builds from empty build folders wrote identical databases through the timing ECO. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, and the fill aims 2 points inside the deck's limits. Those builds placed at +0.302 ns, routed at -0.549 ns extracted and reached +0.084 ns setup and +0.023 ns hold after the timing ECO, at func slow and at the fast corner. No sign-off run has been made on them, so the table still gives run 11's figures, from the build of 23b48d4, whose decoder differs from the current one.
+Release 1.1 is being built from the current commit (runs/release-1.1.rst). The flow now repeats: two builds from empty build folders wrote identical databases through the timing ECO. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, and the fill aims 2 points inside the deck's limits. Those builds placed at +0.302 ns, routed at -0.549 ns extracted and reached +0.084 ns setup and +0.023 ns hold after the timing ECO, at func slow and at the fast corner, and went on to the GDS with the same databases in both builds. No sign-off run has been made on them, so the table still gives run 11's figures, from the build of 23b48d4, whose decoder differs from the current one.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
