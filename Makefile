@@ -167,6 +167,14 @@ ci-xcheck:
 check-scan: $(place_result)
 	bash tests/scan/run.sh
 
+# Proofs that the mutants which survive sign-off change no port of their module (about 30 minutes, outside CI)
+.PHONY: formal-survivors formal-survivors-selftest
+formal-survivors:
+	python3 tests/formal/prove_survivors.py --jobs 2
+
+formal-survivors-selftest:
+	python3 tests/formal/prove_survivors.py --selftest --jobs 1
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
