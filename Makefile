@@ -167,6 +167,12 @@ ci-xcheck:
 check-scan: $(place_result)
 	bash tests/scan/run.sh
 
+# Geometry hash of the final GDS, for comparing two builds whose GDS bytes differ in time stamps and record order
+.PHONY: gds-geometry
+gds-geometry: $(finish_result)
+	$(PYTHON_EXE) scripts/gds_geometry_hash.py $(finish_result) > $(BUILD_DIR)/reports/gds_geometry.txt
+	tail -1 $(BUILD_DIR)/reports/gds_geometry.txt
+
 # Proofs that the mutants which survive sign-off change no port of their module (about 30 minutes, outside CI)
 .PHONY: formal-survivors formal-survivors-selftest
 formal-survivors:
