@@ -43,12 +43,14 @@ if {$inverter == ""} {
 # Arrivals of the inverted registers and of the rising-edge registers, each from its own edge
 set inverted {}
 set rising {}
+set rising_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {[string match {u_core.u_store.g_bank*_DFF_N_/CLK} [get_full_name $pin]]} {
     lappend inverted [expr {$arrival - $half_period}]
   } elseif {$arrival < $half_period} {
     lappend rising $arrival
+    lappend rising_pins [list $pin $arrival]
   }
 }
 set input [$inverter findITerm A]
@@ -57,6 +59,26 @@ set input_arrival [get_property [sta_pin $input] arrival_max_fall]
 set report [open $reports/eco_clock.txt w]
 puts $report [format "%s: %d registers %.3f ns after the mean of %d rising-edge registers, input on %s" \
   [$inverter getName] [llength $inverted] $late [llength $rising] [[$input getNet] getName]]
+
+# Early registers
+# In scan_shift every register is on a port path through scan_en, and sign-off holds each one's clock to within
+# 1.2 ns of the mean. The clock tree stage left two bank write data registers on a leaf 1.39 ns ahead of the mean
+# here (1.24 ns by sign-off's count). Registers more than 1.1 ns ahead get two buffers in their clock, about
+# 0.3 ns, which their hold slack (0.63 ns at the fast corner in func) can spare. SRAM clock pins are left where
+# the tree put them, since their read paths count on it.
+set early_limit 1.1
+set rising_mean [mean $rising]
+set early {}
+foreach entry $rising_pins {
+  lassign $entry pin arrival
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$arrival < $rising_mean - $early_limit && ![[[$iterm getInst] getMaster] isBlock]} {
+    set net [$iterm getNet]
+    dict lappend early [$net getName] $pin
+    puts $report [format "%s on %s %.3f ns ahead of the mean of %.3f ns" [get_full_name $pin] [$net getName] \
+      [expr {$rising_mean - $arrival}] $rising_mean]
+  }
+}
 
 # Candidates: the tree nets above the present one, each with the wire to the inverter at about 0.2 ns a
 # millimetre, and at most seven loads before the move
@@ -103,6 +125,34 @@ foreach net [list $old_net [lindex $best 0]] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Delay buffers beside the early registers of each leaf
+remove_fillers
+set delay_buffers 0
+dict for {net_name pins} $early {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  foreach stage {0 1} {
+    set buffer eco_clock_delay_${delay_buffers}_
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name $buffer -net_name eco_clock_delay_$delay_buffers
+    set inst [sta::sta_to_db_inst [get_cells ${buffer}*]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    incr delay_buffers
+  }
+  puts $report "[llength $pins] registers on $net_name behind two sg13g2_buf_1"
+}
+if {$delay_buffers > 0} {
+  detailed_placement
+}
+filler_placement $::env(FILL_CELLS)
+connect_all_supplies
 global_route -end_incremental -congestion_report_file $reports/${to}_congestion_incremental.rpt
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
