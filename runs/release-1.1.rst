@@ -105,11 +105,6 @@ On run 11's database the new fill raised the lowest windows, all at (400, 400) u
 left in that window by the route is too narrow for a fill shape. The kit's density deck found no violation on that
 GDS. The extra-rules deck, which holds the spacing rules of the new GatPoly squares, was not run on it.
 
-Not done
---------
-
-No sign-off run has been made on either build, so release 1.1 is not yet signed off.
-
 Clock ECO and stream-out
 ------------------------
 
@@ -124,3 +119,65 @@ final.odb, final.v, the final SPEF files and the unfilled GDS had the same hashe
 kit's seal ring differed in their bytes, and KLayout's layout comparison found their geometry identical, so the
 difference lies in the records that the kit's seal ring script writes (its time stamps), not in the layout. The
 routed picture in runs/routed.png is build A's.
+
+Builds of the release commit
+----------------------------
+
+Builds A and B of commit abd3939 were made again from empty build folders, side by side at the Makefile's thread
+counts. Every stage hash agreed between the two builds, from synthesis through the clock ECO, final.odb, final.v,
+both SPEF files and the unfilled GDS, and every timing figure equalled those above. final.gds and
+the kit's seal ring again differed in 35,656,005 and 12 bytes. ``make gds-geometry`` (commit 11e90e6) hashes each
+cell's shapes and instances in sorted order, and gave the same layout hash for both final.gds files (16c951d3)
+and another for the unfilled GDS, so the two chips are the same layout.
+
+``make signoff SIGNOFF_FLAGS=--record`` on build A failed one item:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 271 s
+         fail port_skew/scan_shift/slow_1p08V_125C/core_clk: 1.2377 ns (at most 1.2), u_core.u_store.g_bank[4].u_bank.write_data[15]$_DFF_P_/CLK at 2.11, mean 3.347; 2 of 10746 port registers over
+
+In scan_shift every register is on a port path through scan_en, and sign-off holds each clock pin to within
+1.2 ns (3% of the 40 ns period) of the mean. The clock tree stage had hung two bank write data registers on
+``clknet_leaf_1_core_clk_core``, a leaf two levels below the root, which they shared with one clock gate. Their
+clocks arrived 2.23 ns after the edge in the flow's timing, against a mean of 3.53 ns. Run 11 had passed this item
+with a tree that differed in the leaves of the bank clock pins (before commit c791ec1). All other checks up to
+LVS passed on build A. The run was stopped during the extra-rules DRC, in which parts 1 to 5 had found no marker,
+to make room for the fixed build.
+
+Commit 6a2dff2 adds a step to the clock ECO. Registers whose clock arrives more than 1.1 ns ahead of the mean of
+the rising-edge registers in scan_shift at the slow corner get two ``sg13g2_buf_1`` in their clock, about 0.3 ns.
+SRAM clock pins are left alone. The step delayed three registers: the two on ``clknet_leaf_1_core_clk_core``
+(1.388 and 1.379 ns ahead) and ``u_core.u_store.bank_data[334]`` (1.204 ns ahead). Their hold slack at the fast
+corner had been 0.63 ns and more. After the clock ECO the flow's timing was:
+
+=========================== ================ ================
+Clock ECO, extracted        abd3939          6a2dff2
+=========================== ================ ================
+func slow setup             +0.084 ns        +0.084 ns
+func slow hold              +0.086 ns        +0.086 ns
+func fast hold              +0.034 ns        +0.024 ns
+scan_shift slow setup       +0.694 ns        +0.694 ns
+scan_shift fast hold        +0.023 ns        +0.023 ns
+=========================== ================ ================
+
+The worst func fast hold path now ends at ``g_bank[3].u_bank.write_data[5]`` (scan data from
+``u_expander.fill_lines[501]``), 0.015 ns lower than before. No delayed register is on it, and the cause of the
+change was not traced. The fill's
+lowest windows were unchanged within 0.02 points.
+
+Build B ran the clock ECO and the stream-out again at commit 4b0dc6c (stage inputs of 6a2dff2), and its earlier
+stages stood, since their inputs had not changed. Build A did the same afterwards. The two builds again agreed in
+every stage hash but the bytes of final.gds and sealring.gds, and both final.gds files gave the layout hash
+2937ce88 (runs/release-1.1-stage-hashes.txt).
+
+Antennas beyond the kit's deck
+------------------------------
+
+The kit's antenna deck credits a diode that only a higher metal joins. A stricter copy of it, which gives no credit
+for a diode of 0.16 um2 or less, was run on build A's final.gds of abd3939 (59 minutes, KLayout alone). It marked
+two gates. The input of the hold buffer ``eco_hold_scan_hold_21139594`` (a ``sg13g2_dlygate4sd3_1`` fed by
+``u_expander.fill_lines[450]``) reached a cumulative ratio of 202.1 on Metal2, within the 220 that such a check may
+leave. A gate inside the TX FIFO's SRAM at (2346.0, 1396.5) um reached 241.6 on Metal3, over it. The flow puts an
+``sg13g2_antennanp`` beside every SRAM input that no tie cell drives, and the stricter deck does not count such a
+diode. Which pin it is was not traced, and it was not repaired.

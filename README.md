@@ -50,10 +50,12 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make signoff` | Builds the GDS if needed, runs `signoff run signoff/iru_chip.toml` with every check, then the project's own checks: scan shift and four-state simulations of the final netlist with their self-tests, the floorplan check on the final database, the bank path check (`scripts/check_banks.sh`) with its self-test, and the current density check (`scripts/check_current.py`) on the IR check's currents, with its self-test |
 | `make views` | Hand-off views from the final database into `build/iru_chip/views/` (GDS, LEF, DEF, netlists, Liberty and SPEF at three corners, SDCs), each read back; about 4 minutes |
 | `make doc-tables` | Pad list, floorplan tables and bank figures in `doc/` from the final database |
+| `make formal-survivors` | Equivalence proofs (PDR) of the RTL against each mutant that survives the sign-off draws, at the ports of the smallest module that shows the change (about 30 minutes; mutant 105 is undecided, so the target fails); `make formal-survivors-selftest` shows four non-equivalent mutants failing |
+| `make gds-geometry` | A hash of the final GDS's shapes per cell in sorted order, for comparing two builds whose GDS files differ in record order and time stamps |
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
-Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3.5 hours (run 7 with the two later stages of runs 9 and 11), `make signoff` 69 minutes with its two parts side by side, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
+Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3 hours 15 minutes (release 1.1, two builds side by side), `make signoff` 69 minutes with its two parts side by side, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
 
 ## Layout of the repository
 
@@ -61,7 +63,7 @@ Each flow stage reruns only when the content of its inputs or settings changes, 
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file, top `iru_chip` |
 | `tb/` | Top-level self-checking testbench |
-| `tests/` | Store latency bench, generated bench cases |
+| `tests/` | Store latency bench, generated bench cases, scan and four-state checks, survivor proofs (`tests/formal/`) |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | Synthesis, floorplan, pad ring, power grid, scan and placement scripts |
