@@ -4,13 +4,13 @@ Monadnock-IRU is a bi-level image rotation coprocessor for copiers. It takes 128
 
 ![Routed chip](runs/routed.png)
 
-The routed chip of build A of release 1.1 (runs/release-1.1.rst, stage inputs of commit de90467), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
+The routed chip of build B of commit 4b0dc6c (runs/release-1.1.rst), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
 
 ## Status
 
 **Not signed off.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst). Its figures in the table below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched, and a build of e424852 from an empty build folder ended at -0.051 ns of setup and stopped on the fill's own density check.
 
-Release 1.1 is being built from the current commit (runs/release-1.1.rst). The flow now repeats: two builds from empty build folders wrote identical databases through the timing ECO. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, and the fill aims 2 points inside the deck's limits. Those builds placed at +0.302 ns, routed at -0.549 ns extracted and reached +0.084 ns setup and +0.023 ns hold after the timing ECO, at func slow and at the fast corner, and went on to the GDS with the same databases in both builds. No sign-off run has been made on them, so the table still gives run 11's figures, from the build of 23b48d4, whose decoder differs from the current one.
+Release 1.1 is built from commit 4b0dc6c (runs/release-1.1.rst), whose stage inputs are those of 6a2dff2. The flow now repeats: two builds from empty build folders, side by side, wrote identical databases, netlists and SPEF files at every stage, and GDS files of the same geometry. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, the fill aims 2 points inside the deck's limits, and the clock ECO delays registers whose clock comes more than 1.1 ns before the mean. The sign-off of abd3939 failed only the port skew item in scan_shift (1.2377 ns against 1.2 ns), which that last step mends. On 4b0dc6c, `make signoff SIGNOFF_FLAGS=--record` had passed every check up to LVS (setup +0.084 ns at func slow, hold +0.024 ns at func fast and +0.023 ns in scan_shift) and was still in the extra-rules DRC when this status was written; `signoff run --release` has not been run. Release 1.1 is therefore not declared, and the table still gives run 11's figures, from the build of 23b48d4.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -33,7 +33,7 @@ Release 1.1 is being built from the current commit (runs/release-1.1.rst). The f
 | DRC, seal ring and fill | 0 markers from the kit's rules, fill densities included, on the GDS with seal ring and the project's own fill | run 11 sign-off | met |
 | Die area at most 8,610,000 um2 | 8,604,100 um2 | run 11 sign-off | met |
 
-Known weaknesses: the mutant draws pass with one survivor over all modules and three in control logic, two of them shown equivalent at the ports by model checking runs that the repository does not keep, and two argued (doc/design_review.rst, D3); Metal2 in the fill window beside the keep-out reaches 25.74% against an aim of 27% (the deck's limit is 25%); the decoder's and encoder's loop registers are not clocked from common leaves, and the placed +0.3 ns of the loops did not survive the route; the ECO's hold estimate ran 0.1 ns pessimistic in one session.
+Known weaknesses: the mutant draws pass with one survivor over all modules and three in control logic; `make formal-survivors` proves three of them equivalent at the ports of their modules in functional mode, and the fourth (105, a store release condition) stays undecided, so that target fails (doc/design_review.rst, D3). Metal2 in the fill window beside the keep-out reaches 25.73% against an aim of 27% (the deck's limit is 25%). The decoder's and encoder's loop registers are not clocked from common leaves, and the placed +0.3 ns of the loops did not survive the route (-0.549 and -0.02 ns before the ECO, against a target of +0.1 ns). The ECO's hold estimate ran 0.1 ns pessimistic in one session. A stricter copy of the kit's antenna deck, which gives no credit for small diodes, marks a gate inside the TX FIFO's SRAM at a cumulative ratio of 241.6; the sign-off's antenna check passes.
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
