@@ -1,5 +1,5 @@
 Release 1.1: a flow that repeats, a shorter decoder loop and an ECO that reads its own extraction
-================================================================================================
+=================================================================================================
 
 Release 1.0 did not rebuild from its commit (release-1.0-rebuild.rst). These runs find why, change the flow and
 the decoder where the reports point, and build the result twice from empty build folders side by side.
