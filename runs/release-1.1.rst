@@ -181,3 +181,33 @@ two gates. The input of the hold buffer ``eco_hold_scan_hold_21139594`` (a ``sg1
 leave. A gate inside the TX FIFO's SRAM at (2346.0, 1396.5) um reached 241.6 on Metal3, over it. The flow puts an
 ``sg13g2_antennanp`` beside every SRAM input that no tie cell drives, and the stricter deck does not count such a
 diode. Which pin it is was not traced, and it was not repaired.
+
+Sign-off of the release build
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on build B of 4b0dc6c ran for about 100 minutes, nearly 90 of them in one part of the
+extra-rules DRC, which runs flat on one thread:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 356 s
+   PASS  lvs          24 of 24 items passed, 2461 s
+   SIGNOFF PASS iru_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================ ======================================================
+Figure                           Build B of 4b0dc6c
+================================ ======================================================
+Setup, func slow                 +0.084 ns (``g_start[0].start_copy`` to ``mask[29]``)
+Hold, func fast                  +0.024 ns (``fill_lines[501]`` to ``g_bank[3].write_data[5]``)
+Hold, scan_shift fast            +0.023 ns (``read_gray[5]`` to its synchronizer in the TX FIFO)
+Port skew                        0.968 ns (limit 1.2 ns in scan_shift, 1.238 ns on abd3939)
+Clock-pin slew at typical        93 ps
+IR drop, worst rail              0.82%
+Power on the workload, typical   115.4 mW
+DRC markers, router markers      0, 0
+Logic cells, all cells           57,744, 129,180 (sign-off's counts)
+================================ ======================================================
+
+The worst setup path at the slow corner is the decoder's loop, as after the ECO. The worst hold paths at the fast
+corner are a scan data input of a bank write register and the TX FIFO's Gray pointer into its first synchronizer
+stage.

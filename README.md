@@ -14,24 +14,24 @@ Release 1.1 is built from commit 4b0dc6c (runs/release-1.1.rst), whose stage inp
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS +0.0065 ns at func slow, no failing endpoint | run 11 sign-off | met |
-| Hold 50 ps uncertainty, slow and fast corners | WNS +0.021 ns (fast corner), both modes met | run 11 sign-off | met |
-| RX input 4.0 ns max, 1.0 ns min from rx_clk | met in both modes at all corners | run 11 sign-off | met |
-| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | met at all corners (flow window: +0.872 / +1.187 ns setup / hold at slow, +0.423 / +2.575 ns at fast, run 7) | run 11 sign-off | met |
-| SPI input 8 ns, output 9 ns | met | run 11 sign-off | met |
-| Scan shift at 25 MHz, 25% tester budget | met (+0.731 ns setup at slow in the flow's timing) | run 11 sign-off | met |
-| Port register skew and clock-pin slew | within limits at every corner, the falling-edge bank registers included | run 11 sign-off | met |
-| Slew, capacitance and fanout | within limits | run 11 sign-off | met |
-| C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload | met in RTL simulation |
-| Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh | met |
-| About 30,000 cells (ceiling 60,000) | 57,748 logic cells after synthesis (129,228 cells with pads, macros, buffers and ties); run 11's synthesis had 56,770 | synthesis of the current commit (release 1.1 builds) | above the estimate, under the ceiling |
+| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS +0.084 ns at func slow (`u_decoder.g_start[0].start_copy` to `u_decoder.mask[29]`), no failing endpoint | 4b0dc6c sign-off | met |
+| Hold 50 ps uncertainty, slow and fast corners | WNS +0.023 ns (scan_shift, fast corner), +0.024 ns in func at the fast corner | 4b0dc6c sign-off | met |
+| RX input 4.0 ns max, 1.0 ns min from rx_clk | met in both modes at all corners | 4b0dc6c sign-off | met |
+| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | met at all corners | 4b0dc6c sign-off | met |
+| SPI input 8 ns, output 9 ns | met | 4b0dc6c sign-off | met |
+| Scan shift at 25 MHz, 25% tester budget | met (+0.694 ns setup at slow) | 4b0dc6c sign-off | met |
+| Port register skew and clock-pin slew | worst port skew 0.968 ns (limit 1.2 ns in scan_shift), clock-pin slew 93 ps at typical | 4b0dc6c sign-off | met |
+| Slew, capacitance and fanout | within limits | 4b0dc6c sign-off | met |
+| C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload, 4b0dc6c sign-off | met in RTL simulation |
+| Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh on build B of 4b0dc6c | met |
+| About 30,000 cells (ceiling 60,000) | 57,744 logic cells (sign-off's count; 129,180 cells with pads, macros, buffers and ties) | 4b0dc6c sign-off | above the estimate, under the ceiling |
 | Starting utilization 46% | 48.0% planned on the outline frozen at RTL freeze (core 2207.52 um, die 2933.28 um) | floorplan | starting figure exceeded, outline held |
 | Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
-| Static IR drop 2% per rail | 0.80% on VDD, 0.53% on VSS; power 116.2 mW on the workload at typical | run 11 sign-off | met |
-| Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit (scripts/check_current.py on the run's currents; fails at four times them) | run 11 sign-off | met |
-| LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | run 11 sign-off | met |
-| DRC, seal ring and fill | 0 markers from the kit's rules, fill densities included, on the GDS with seal ring and the project's own fill | run 11 sign-off | met |
-| Die area at most 8,610,000 um2 | 8,604,100 um2 | run 11 sign-off | met |
+| Static IR drop 2% per rail | 0.82% on the worst rail; power 115.4 mW on the workload at typical | 4b0dc6c sign-off | met |
+| Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit (scripts/check_current.py on the run's currents; fails at four times them) | own check after 4b0dc6c sign-off | see status |
+| LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 4b0dc6c sign-off | met |
+| DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill | 4b0dc6c sign-off | met |
+| Die area at most 8,610,000 um2 | 8,604,132 um2 | 4b0dc6c sign-off | met |
 
 Known weaknesses: the mutant draws pass with one survivor over all modules and three in control logic; `make formal-survivors` proves three of them equivalent at the ports of their modules in functional mode, and the fourth (105, a store release condition) stays undecided, so that target fails (doc/design_review.rst, D3). Metal2 in the fill window beside the keep-out reaches 25.73% against an aim of 27% (the deck's limit is 25%). The decoder's and encoder's loop registers are not clocked from common leaves, and the placed +0.3 ns of the loops did not survive the route (-0.549 and -0.02 ns before the ECO, against a target of +0.1 ns). The ECO's hold estimate ran 0.1 ns pessimistic in one session. A stricter copy of the kit's antenna deck, which gives no credit for small diodes, marks a gate inside the TX FIFO's SRAM at a cumulative ratio of 241.6; the sign-off's antenna check passes.
 
