@@ -211,3 +211,16 @@ Logic cells, all cells           57,744, 129,180 (sign-off's counts)
 The worst setup path at the slow corner is the decoder's loop, as after the ECO. The worst hold paths at the fast
 corner are a scan data input of a bank write register and the TX FIFO's Gray pointer into its first synchronizer
 stage.
+
+The project's own checks that ``make signoff`` runs after the command all passed: the scan shift and four-state
+simulations of the final netlist with their self-tests, the floorplan check, the bank path check with its
+self-test, and the current density check with its self-test. ``signoff run signoff/iru_chip.toml --release`` on the
+same build, at commit 2d15f3e with the record in runs/signoff.csv, then gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iru_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make views`` and ``make doc-tables BUILD_COMMIT=4b0dc6c`` ran on this build, and the generated tables in doc/
+come from it.

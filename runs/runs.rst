@@ -28,5 +28,5 @@ route-05-closure.rst (run 11)     23b48d4 sign-off        +0.0065   0          +
 release-1.0-rebuild.rst           e424852 GDS, stopped    -0.051    -0.080     +0.025    0        n/a   not kept
 release-1.1.rst (builds A and B)  d2e3db5 timing ECO      +0.084    0          +0.023    0        n/a   not kept
 release-1.1.rst (abd3939)         abd3939 sign-off, fail  +0.084    0          +0.023    0        n/a   2.44
-release-1.1.rst (4b0dc6c)         4b0dc6c sign-off, part  +0.084    0          +0.023    0        n/a   2.44
+release-1.1.rst (4b0dc6c)         4b0dc6c sign-off        +0.084    0          +0.023    0        0     2.44
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

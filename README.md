@@ -8,9 +8,16 @@ The routed chip of build B of commit 4b0dc6c (runs/release-1.1.rst), drawn by fl
 
 ## Status
 
-**Not signed off.** Release 1.0 (commit e424852) does not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst). Its figures in the table below come from run 11, the build of commit 23b48d4, on which `signoff run signoff/iru_chip.toml --record` gave `SIGNOFF PASS iru_chip: 29 passed` and `--release` gave `SIGNOFF PASS iru_chip: 30 passed`, but run 11 reused the route and ECO databases of an earlier build through stamps that matched, and a build of e424852 from an empty build folder ended at -0.051 ns of setup and stopped on the fill's own density check.
+**Release 1.1 is signed off** at commit 2d15f3e, whose design and flow are those of 4b0dc6c and whose runs/signoff.csv holds the record. Build B of 4b0dc6c, whose stages up to the last ECO ran from an empty build folder, gave `SIGNOFF PASS iru_chip: 29 passed` with `make signoff SIGNOFF_FLAGS=--record`, whose own checks all passed, and `SIGNOFF PASS iru_chip: 30 passed` with `signoff run signoff/iru_chip.toml --release` (runs/release-1.1.rst). Build A, made side by side from its own empty folder, agreed with build B in every stage hash and in the GDS geometry.
 
-Release 1.1 is built from commit 4b0dc6c (runs/release-1.1.rst), whose stage inputs are those of 6a2dff2. The flow now repeats: two builds from empty build folders, side by side, wrote identical databases, netlists and SPEF files at every stage, and GDS files of the same geometry. The decoder's code error acts one cycle late, chained repair buffers are removed at placement, the ECO repairs on the extracted parasitics of every unchanged net and passes on only a result that is not worse, the fill aims 2 points inside the deck's limits, and the clock ECO delays registers whose clock comes more than 1.1 ns before the mean. The sign-off of abd3939 failed only the port skew item in scan_shift (1.2377 ns against 1.2 ns), which that last step mends. On 4b0dc6c, `make signoff SIGNOFF_FLAGS=--record` had passed every check up to LVS (setup +0.084 ns at func slow, hold +0.024 ns at func fast and +0.023 ns in scan_shift) and was still in the extra-rules DRC when this status was written; `signoff run --release` has not been run. Release 1.1 is therefore not declared, and the table still gives run 11's figures, from the build of 23b48d4.
+Release 1.0 (commit e424852) did not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst): its figures came from run 11, which reused the route and ECO databases of an earlier build, and a clean build ended at -0.051 ns of setup and stopped on the fill's density check. Release 1.1 changes the following, each for a cause found in that build:
+
+- The clock tree stage hangs each SRAM clock pin on a leaf chosen from its read registers sorted by name, so the tree no longer depends on the heap layout, and every stage writes the hashes of its databases (`reports/stage_hashes.txt`).
+- The decoder's code error acts one cycle late through a register of its own, which took the worst placed path from +0.058 to +0.302 ns, and chained repair buffers are removed at placement.
+- The timing ECO repairs on the extracted parasitics of every unchanged net, takes back a losing round and passes on only a result that is not worse; each setup session's estimate came within 0.012 ns of its extraction.
+- The fill aims 2 points inside the deck's density limits.
+- The clock ECO delays registers whose clock comes more than 1.1 ns before the mean in scan_shift, which the first sign-off of the candidate failed (port skew 1.238 ns against 1.2 ns).
+- The Gray pointer crossings are bounded by the source period, the hand-off views lose the two invented tx_clk_out arcs, the ECO has an antenna buffer fallback, and a test-mode bench run and formal proofs answer mutant survivors (doc/design_review.rst).
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -28,7 +35,7 @@ Release 1.1 is built from commit 4b0dc6c (runs/release-1.1.rst), whose stage inp
 | Starting utilization 46% | 48.0% planned on the outline frozen at RTL freeze (core 2207.52 um, die 2933.28 um) | floorplan | starting figure exceeded, outline held |
 | Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
 | Static IR drop 2% per rail | 0.82% on the worst rail; power 115.4 mW on the workload at typical | 4b0dc6c sign-off | met |
-| Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit (scripts/check_current.py on the run's currents; fails at four times them) | own check after 4b0dc6c sign-off | see status |
+| Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit (scripts/check_current.py on the run's currents; fails at four times them) | own check after 4b0dc6c sign-off | met |
 | LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 4b0dc6c sign-off | met |
 | DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill | 4b0dc6c sign-off | met |
 | Die area at most 8,610,000 um2 | 8,604,132 um2 | 4b0dc6c sign-off | met |
