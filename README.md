@@ -62,7 +62,7 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
-Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3 hours 15 minutes (release 1.1, two builds side by side), `make signoff` 69 minutes with its two parts side by side, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
+Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3 hours 15 minutes (release 1.1, two builds side by side), `make signoff` about 2.5 hours on release 1.1 (100 minutes in the command, nearly 90 of them in one part of the extra-rules DRC, and 45 minutes of own checks), `signoff run --release` 43 minutes, and `make views` 4.5 minutes; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
 
 ## Layout of the repository
 
