@@ -109,7 +109,7 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - spi_cs_n could clear an SPI write before the core took it
      - The host raises spi_cs_n right after the last data bit. The shift logic is cleared before the write toggle has crossed, and the write is lost.
      - high
-     - At the last data bit the address and data go into holding flops and a toggle flips. spi_cs_n clears neither, and rst_n clears both.
+     - At the last data bit the address and data go into holding flops and a toggle flips. spi_cs_n clears neither, and the core's reset clears the toggle.
      - ``test=registers``
    * - C3
      - rx_stop was low during reset

@@ -188,7 +188,7 @@ A pop from an empty queue clears the four registers, so VALID reads 0. The host 
 Errors
 ------
 
-The decoder drops a tile on an unknown code (uncompressed mode included), an EOL inside a line, a run or changing element past the line end, a changing element left of the previous one, or a line count other than N. A makeup code longer than the rest of the line, and a pass mode whose b2 lies at the line end, count as past the line end. A run of length 0 is allowed only as the first white run of an MH line, and in MMR only as the first run of a horizontal mode at the start of a line or as its second run when the first reaches the line end. The dropped tile's slot is freed, DECODE_ERRORS counts it and DECODE_ERROR is set. The decoder then searches the code bits for a terminator of either kind, whatever the header said, so that one wrong coding bit costs one tile. Six EOLs in a row are RTC, and two EOLs followed by anything other than an EOL are EOFB. When a terminator itself shows the error (too few lines), the tile ends there and no search is made. After the terminator the rest of its word is padding, and the next word is taken as a header.
+The decoder drops a tile on an unknown code (uncompressed mode included), an EOL inside a line, a run or changing element past the line end, a changing element left of the previous one, or a line count other than N. A makeup code longer than the rest of the line, and a pass mode whose b2 lies at the line end, count as past the line end. A run of length 0 is allowed only as the first white run of an MH line, and in MMR only as the first run of a horizontal mode at the start of a line or as its second run when the first reaches the line end. The dropped tile's slot is freed, DECODE_ERRORS counts it and DECODE_ERROR is set. The decoder then searches the code bits for a terminator of either kind, whatever the header said, so that one wrong coding bit costs one tile. The search begins at the first bit that the decoder did not take. Because the last code taken may have run into the terminator, the first EOL found there may lack as many leading zeros as that code ended with (at most three). Six EOLs in a row are RTC, and two EOLs followed by anything other than an EOL are EOFB. When a terminator itself shows the error (too few lines), the tile ends there and no search is made. After the terminator the rest of its word is padding, and the next word is taken as a header.
 
 One case needs care. When EOFB ends 11 bits before the end of its word, the zero padding and the first bit of the next header look like a third EOL. Such an EOL, which ends on the first bit of a word, counts towards RTC only if a fourth EOL follows it, and otherwise that word is the header.
 

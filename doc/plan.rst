@@ -249,7 +249,7 @@ rx_stop is set asynchronously by rst_n and stays high until both the rx_clk and 
 
 If tx_clk stops, the tx_clk logic stays in reset. The encoder then fills the TX FIFO, finds it full and stalls, and no word is lost.
 
-The SPI shift logic has no synchronized reset, because spi_clk runs only inside a frame and a synchronizer on it would release only during the next frame. It is cleared asynchronously while spi_cs_n is high. The holding flops of a completed write and its toggle are not touched by spi_cs_n. rst_n clears them.
+The SPI shift logic has no synchronized reset, because spi_clk runs only inside a frame and a synchronizer on it would release only during the next frame. It is cleared asynchronously while spi_cs_n is high. The holding flops of a completed write and its toggle are not touched by spi_cs_n. The core's synchronized reset clears the toggle alone. The address and data flops have no reset, so a reset release that meets the edge of a write's last bit takes the write whole or not at all.
 
 While test_mode is 1, each ``iru_reset_sync`` passes rst_n straight through, so that shifting through its flops never resets a domain.
 

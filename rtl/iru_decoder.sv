@@ -4,7 +4,7 @@
 // search of the reference line is one prefix scan for each colour of a0, picked by the colour
 // at its end, and every mode lands back in the mask without a binary adder in the loop. A line becomes the reference in the cycle of its last
 // code and then goes to the expander, and errors drop the tile and start a bit-serial
-// terminator search.
+// terminator search at the first bit not taken.
 module iru_decoder
   import iru_pkg::*;
 #(
@@ -375,6 +375,56 @@ module iru_decoder
   assign term_go = (state == TERMINATOR | state == SEARCH) & fill >= 6'd12;
   assign term_ambiguous = eol_count == 3'd2 & eol_top & fill[3:0] == 4'd11 & ~eol_next;
 
+  // Trailing zeros of the last code taken
+  logic [14:0] tail_window;
+  logic [2:0] code_tail;
+  logic [1:0] tail_zeros;
+  logic [1:0] code_zeros;
+
+  assign tail_window = {3'b111, top_bits};
+  assign code_tail = tail_window[4'd12 - code_length +: 3];
+
+  always_comb begin
+    if (code_tail[0]) begin
+      tail_zeros = 2'd0;
+    end else if (code_tail[1]) begin
+      tail_zeros = 2'd1;
+    end else if (code_tail[2]) begin
+      tail_zeros = 2'd2;
+    end else begin
+      tail_zeros = 2'd3;
+    end
+  end
+
+  // Only the first step of a search reads the count, so every terminator step clears it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_zeros <= '0;
+    end else if (term_go) begin
+      code_zeros <= '0;
+    end else if (decode_go & eol_top) begin
+      code_zeros <= '0;
+    end else if (decode_go & code_hit) begin
+      code_zeros <= tail_zeros;
+    end
+  end
+
+  // The code taken just before an error can hold up to three leading zeros of the first EOL
+  // of a terminator, as when an MMR tile is read as MH. So the first search step also takes an
+  // EOL that lacks as many leading zeros as that code ended with, and consumes only the rest.
+  logic [3:1] eol_short;
+  logic search_short;
+  logic [4:0] short_length;
+
+  for (genvar m = 1; m <= 3; m++) begin : g_short
+    assign eol_short[m] = top_bits[11:m] == {{(11-m){1'b0}}, 1'b1};
+  end
+
+  assign search_short = (eol_short[1] & code_zeros >= 2'd1)
+                      | (eol_short[2] & code_zeros >= 2'd2)
+                      | (eol_short[3] & code_zeros == 2'd3);
+  assign short_length = eol_short[1] ? 5'd11 : (eol_short[2] ? 5'd10 : 5'd9);
+
   always_comb begin
     term_rtc = 1'b0;
     term_eofb = 1'b0;
@@ -431,6 +481,8 @@ module iru_decoder
       TERMINATOR, SEARCH: begin
         if (term_go & term_consume_eol) begin
           consume = 5'd12;
+        end else if (term_go & search_short) begin
+          consume = short_length;
         end else if (term_go & state == SEARCH & ~eol_top & eol_count < 3'd2) begin
           consume = 5'd1;
         end
@@ -495,7 +547,7 @@ module iru_decoder
               tile_good <= term_good;
             end else if (term_error) begin
               state <= SEARCH;
-            end else if (term_consume_eol) begin
+            end else if (term_consume_eol | search_short) begin
               eol_count <= eol_count + 3'd1;
             end else if (state == SEARCH) begin
               eol_count <= '0;

@@ -63,17 +63,27 @@ module iru_spi_slave (
   assign read_address = command[6:0];
 
   // Write hand-over. No writable register is wider than 7 bits, so we keep
-  // only the last 7 data bits. The chip reset clears these flops and spi_cs_n
-  // does not, so a write whose last bit has arrived completes after the frame
-  // ends, and a later reset cannot replay it.
-  always_ff @(posedge spi_clock or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      write_address <= '0;
-      write_data <= '0;
-      write_toggle <= 1'b0;
-    end else if (bit_count == WRITE_LAST_BIT && !command[7]) begin
+  // only the last 7 data bits. Only the toggle is cleared by the core's reset,
+  // which spi_cs_n does not clear, so a write whose last bit has arrived
+  // completes after the frame ends and a later reset cannot replay it. The
+  // address and data flops have no reset. A reset release that meets the last
+  // bit's edge can then only keep or drop the toggle, never announce a write
+  // whose address or data were partly cleared.
+  logic write_last;
+
+  assign write_last = bit_count == WRITE_LAST_BIT && !command[7];
+
+  always_ff @(posedge spi_clock) begin
+    if (write_last) begin
       write_address <= command[6:0];
       write_data <= {data_shift, spi_mosi};
+    end
+  end
+
+  always_ff @(posedge spi_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_toggle <= 1'b0;
+    end else if (write_last) begin
       write_toggle <= !write_toggle;
     end
   end

@@ -106,5 +106,5 @@ reason = "The core's read holding register is loaded before read_ack rises, and 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_core_reset_sync.reset_second"]
-reason = "The core's synchronized reset clears the SPI holding flops and the write toggle asynchronously, so that no write that arrived in reset is replayed. spi_clk runs only inside a frame, and a write that completes while rst_n is low is ignored by the specification."
+reason = "The core's synchronized reset clears the SPI write toggle asynchronously to spi_clk, which runs only inside a frame, so that no write that arrived in reset is replayed. A write whose last bit arrives before the core has left reset is therefore ignored, as the specification states. A release that meets the spi_clk edge of a write's last bit either flips the toggle or leaves it, so the write is taken whole or not at all. The address and data holding flops have no reset and take the whole write at that edge, and the core copies them only on the synchronized toggle."
 
