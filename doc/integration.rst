@@ -67,7 +67,7 @@ Board
 - Every output is timed into 10 pF and is a 30 mA pad. Loads above 10 pF are outside the timing analysis.
 - core_clk is 133.3 MHz (7.5 ns).
 - rx_clk is 100 MHz, forwarded by the source with the data, and must run continuously. The RX logic leaves reset only on rx_clk edges, and rx_stop stays high until it does. rx_data and rx_valid must be valid from 4.0 ns after a rising edge of rx_clk until 1.0 ns after the next one, at the pins.
-- A source may send at most 8 words after rx_stop reaches its pin. After a reset it starts again with a header.
+- A source may send at most 8 words after rx_stop reaches its pin. A reset ends that allowance. From the fall of rst_n the source sends nothing until it sees rx_stop low, and it then starts again with a header.
 - tx_clk is 100 MHz from the board and must run continuously. The part returns it on tx_clk_out.
 - The receiver captures tx_data and tx_valid on the rising edge of tx_clk_out. At the part's pins they are valid at least 4.5 ns before and 1.0 ns after that edge, so the board traces of tx_clk_out and the TX data should be matched.
 - tx_stop is asynchronous. After it rises at the pin, up to 6 more words are sent, so the receiver must raise it with room for 6 words.
@@ -101,7 +101,7 @@ rx_data[3:0]     Scan in, chain i on rx_data[i]
 tx_data[3:0]     Scan out, chain i on tx_data[i]
 ================ ==================================================================
 
-The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those clock pins can be held low. The part is timed for scan inputs that change up to 10 ns after a rising edge of core_clk and for scan outputs strobed up to 10 ns before the next one. Each chain holds 2,522 flops after stitching (placement of commit e2c894f), so a pattern shifts in about 101 us at 40 ns a bit. Chains 0 and 1 begin with the falling-edge TX and SPI output registers. A head flop on the falling edge takes a scan input that changed 0 to 10 ns after the rising edge in the same cycle, so a tester that drives in that window sees these two chains one cycle shorter than their flop count. A tester that changes the inputs in the low phase of core_clk sees every chain at its flop count, which is how the project's scan shift simulation drives them.
+The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those clock pins can be held low. The part is timed for scan inputs that change up to 10 ns after a rising edge of core_clk and for scan outputs strobed up to 10 ns before the next one. In the placement of commit 6f9c022 the chains hold 2,688, 2,687, 2,687 and 2,687 flops (chains 0 to 3), so a pattern shifts in about 108 us at 40 ns a bit. Three chains begin with falling-edge flops. Chain 0 begins with the TX output registers, chain 1 with the SPI read shift register that drives spi_miso, and chain 3 with the 600 bank input registers at the SRAM pins. A head flop on the falling edge takes a scan input that changed 0 to 10 ns after the rising edge in the same cycle, so a tester that drives in that window sees chains 0, 1 and 3 one cycle shorter than their flop count. A tester that changes the inputs in the low phase of core_clk sees every chain at its flop count, which is how the project's scan shift simulation drives them.
 
 Open items
 ----------

@@ -418,9 +418,9 @@ Scan
 
 The design is full scan with four chains, balanced and stitched by location after placement. Under test_mode the chains enter on rx_data[3:0] and leave on tx_data[3:0]. In RTL ``iru_core`` has scan_in[3:0] and scan_out[3:0], with scan_out tied low through kept tie cells that the stitching rewires.
 
-In scan_shift every flop runs on core_clk through ``iru_clock_mux``. The former domains still have their own clock trees, so a chain crosses from one tree to another only behind a lockup latch (sg13g2_dllrq_1 after a rising-edge flop, sg13g2_dlhrq_1 after a falling-edge one). The falling-edge flops (the TX output registers and the spi_miso flop) sit at the chain heads. The clock gates (``iru_clock_gate``, a latch gate with a test enable) cover each staging half, the coding lines and the queue state. The decoder's reference line takes a plain enable instead, because its enable comes from the end of the decoder's loop and a gate's clock pin runs ahead of its registers by the tree below it. Their test enable is scan_en, so the gated clocks run during shift.
+In scan_shift every flop runs on core_clk through ``iru_clock_mux``. The former domains still have their own clock trees, so a chain crosses from one tree to another only behind a lockup latch (sg13g2_dllrq_1, open while the launching flop's clock pin is low). No latch is needed from a falling-edge flop to a rising-edge one, which already has half a cycle. Falling-edge flops sit only at the chain heads, because a rising-edge flop ahead of them would pass its bit through them in the same shift cycle. The TX output registers lead chain 0, the SPI read shift register that drives spi_miso leads chain 1, and the 600 falling-edge bank input registers lead chain 3. Chain 2 begins with the rx_clk flops. The clock gates (``iru_clock_gate``, a latch gate with a test enable) cover each staging half, the coding lines and the queue state. The decoder's reference line takes a plain enable instead, because its enable comes from the end of the decoder's loop and a gate's clock pin runs ahead of its registers by the tree below it. Their test enable is scan_en, so the gated clocks run during shift.
 
-Shift runs at 25 MHz with a tester budget of a quarter cycle (10 ns) each way at the pins. After stitching each of the four chains holds 2,522 to 2,524 flops. A scan shift simulation shifts 0101 patterns through every chain with rst_n high and checks each chain's length and content.
+Shift runs at 25 MHz with a tester budget of a quarter cycle (10 ns) each way at the pins. The stitching balances the four chains to within one flop. The Monadnock-IRU integration notes, section Scan test, give the chain lengths and the length that a tester sees. A scan shift simulation shifts 0101 patterns through every chain with rst_n high and checks each chain's length and content.
 
 Pads
 ----
