@@ -144,7 +144,7 @@ FORCE:
 
 # Checks of every landing, in the order CI runs them. Each step is a target of its own, and a failed step
 # does not stop the others.
-CI_STEPS := model cases store-bench xcheck function flow early floorplan
+CI_STEPS := model cases store-bench xcheck function tile-side flow early floorplan
 SIGNOFF_CONFIG := signoff/iru_chip.toml
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -171,6 +171,14 @@ ci-store-bench:
 
 ci-xcheck:
 	bash tests/xcheck/run.sh
+
+# Bench tests search and malformed at another tile side, in a scratch copy of the project (about 2 minutes)
+TILE_SIDE_RUN ?= 192
+.PHONY: bench-tile-side
+bench-tile-side:
+	TILE_SIDE_BUILD=$(abspath $(BUILD_DIR))/tile_side_$(TILE_SIDE_RUN) bash tests/tile_side/run.sh $(TILE_SIDE_RUN)
+
+ci-tile-side: bench-tile-side
 
 # Scan shift through every chain of the placed netlist: about 15 minutes in Icarus, so outside CI
 .PHONY: check-scan

@@ -80,6 +80,7 @@
       "+test=corners",
       "+test=changes",
       "+test=malformed",
+      "+test=search",
       "+test=rx_stop",
       "+test=tx_stop",
       "+test=reset_mid",

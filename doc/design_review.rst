@@ -158,7 +158,7 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - Six mutants survived the draws (the RX clock multiplexer's input inverted, the RX write Gray synchronizer's first stage and pair 3's request enable without reset, the SPI command valid without reset, an encode cycle counter bit stuck, a store release condition stuck).
      - medium
      - A test-mode run with every domain on core_clk and rst_n pulses mid-tile catches the first two. The other four are checked by unbounded equivalence proofs of the RTL against a mutated copy (tests/formal/README.md). The cycle counter bit (at the encoder's ports), the command valid (at the register file's ports) and the request enable (at the core's ports, where the store's own ports do differ for a few cycles after reset) are proved equivalent in functional mode. The release condition is proved equivalent at the core with a tile-queue lemma, proved in the same run: the READING slots from the head on are exactly the tiles that the encoder has taken and not yet released, so a release always finds the head slot READING. Test mode is not covered by these proofs.
-     - ``test=test_mode``, the mutant draws (29 of 30 and 17 of 20), ``make formal-survivors`` (21, 90, 97 and 105 proved) and ``make formal-survivors-selftest`` (four non-equivalent mutants and a wrong lemma give counterexamples)
+     - ``test=test_mode``, the mutant draws (29 of 30 and 17 of 20), ``make formal-survivors`` (21, 90, 97 and 104 proved) and ``make formal-survivors-selftest`` (four non-equivalent mutants and a wrong lemma give counterexamples)
    * - D4
      - The hand-off Liberty views carried two arcs that the part does not have
      - The model writer gave tx_clk_out a fall from the rising edge of tx_clk (25.4 ns at the slow corner) and a rise from its falling edge with a negative delay, so a tool reading the views would time the forwarded clock wrongly.
@@ -208,11 +208,11 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - The marker lies on the SRAM's A_ADDR[7] input, whose net reaches the pin on a Metal3 trunk of the flow's route; the macro's layout alone gives no marker. The macro's abstract gives its input pins no share of the ratio, so route repair saw only the wire's. The route stage now gives each SRAM input pin's gate area the macro's share of the limit, so repair adds a diode or a jump where the route makes the ratio. ``make antenna-strict`` runs the stricter deck on the final GDS (ratios up to 220 may stand).
      - ``make antenna-strict`` on the release 1.2 GDS (not yet run)
    * - E6
-     - Survivor 105 (a store release condition) was undecided
+     - Survivor 104 (a store release condition) was undecided
      - The equivalence proof of the mutant against the RTL had not ended at 1,500 s.
      - medium
      - A tile-queue lemma, proved in the same run, closes the proof (D3).
-     - ``make formal-survivors`` (21, 90, 97 and 105 proved) and ``make formal-survivors-selftest``
+     - ``make formal-survivors`` (21, 90, 97 and 104 proved) and ``make formal-survivors-selftest``
    * - E7
      - Metal2 fill beside the keep-out stayed under its aim
      - The window at (400, 400) um reached 25.73% of Metal2 against an aim of 27% (deck limit 25%), because the route left no room there wide enough for a fill shape.

@@ -4,7 +4,8 @@ A tile is a list of TILE_SIDE lines, each an int whose bit x is the pixel in col
 The encoders return the code words as bit strings, one entry per counted code, so the length of
 the list is the tile's C. The decoders work on the bit string of a whole word stream from a given
 bit position and stop at the terminator or at the first error, which they report with the bit
-position where the terminator search has to begin.
+position where the terminator search has to begin and the trailing zeros of the code that ends
+there.
 """
 
 from bisect import bisect_right
@@ -19,6 +20,7 @@ MMR = 1
 RTC_EOLS = 6
 EOFB_EOLS = 2
 EOFB = EOL + EOL
+MOST_TAIL_ZEROS = 3
 
 # decode error kinds
 UNKNOWN_CODE = "unknown code"
@@ -41,6 +43,7 @@ class TileDecode:
     end: int
     error: str | None = None
     terminated: bool = True
+    tail_zeros: int = 0
 
 
 def changes(line, side):
@@ -138,6 +141,13 @@ class _Progress:
     def __init__(self):
         self.image = []
         self.codes = 0
+        self.tails = {}
+
+    def take(self, bits, position, length):
+        """Count one code, and keep its trailing zeros under the position where it ends."""
+        code = bits[position:position + length]
+        self.codes += 1
+        self.tails[position + length] = min(len(code) - len(code.rstrip("0")), MOST_TAIL_ZEROS)
 
 
 def _next_code(bits, position, lookup, progress, side):
@@ -161,7 +171,7 @@ def _read_run(bits, position, color, start, side, progress):
         (kind, value), length = _next_code(bits, position, RUN_LOOKUP[color], progress, side)
         if start + run + value > side:
             raise _Failure(RUN_PAST_END, position)
-        progress.codes += 1
+        progress.take(bits, position, length)
         run += value
         if kind != MAKEUP:
             return run, position, position + length
@@ -206,7 +216,7 @@ def _decode_mmr(bits, position, side, progress):
                 if color == BLACK:
                     line |= span(max(a0, 0), b2)
                 a0 = b2
-                progress.codes += 1
+                progress.take(bits, position, length)
                 position += length
 
             elif mode in VERTICAL_OFFSET:
@@ -219,11 +229,11 @@ def _decode_mmr(bits, position, side, progress):
                     line |= span(max(a0, 0), a1)
                 a0 = a1
                 color ^= 1
-                progress.codes += 1
+                progress.take(bits, position, length)
                 position += length
 
             else:
-                progress.codes += 1
+                progress.take(bits, position, length)
                 position += length
                 start = max(a0, 0)
                 first, code_position, position = _read_run(bits, position, color, start, side, progress)
@@ -259,7 +269,10 @@ def decode_tile(bits, start, coding, side):
             _decode_mmr(bits, start, side, progress)
 
     except _Failure as failure:
-        return TileDecode(None, progress.codes, len(progress.image), failure.position, failure.kind, False)
+        # A failing run code may already be counted, so the zeros are those of the code that ends
+        # where the search begins, which is the last one taken before it.
+        return TileDecode(None, progress.codes, len(progress.image), failure.position, failure.kind, False,
+                          progress.tails.get(failure.position, 0))
 
     except _Terminator as stop:
         needed = RTC_EOLS if coding == MH else EOFB_EOLS

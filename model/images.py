@@ -207,3 +207,18 @@ def bottom_bar(side, start=10):
     image = blank(side)
     image[-1] = span(start, side)
     return image
+
+
+def nearly_blank(side, rng):
+    """A few black pixels, and short black runs at the right end of the last line, so that the tile's
+    MMR codes end in varied ways before its EOFB."""
+    image = blank(side)
+    for _ in range(rng.randrange(3)):
+        image[rng.randrange(side)] |= 1 << rng.randrange(side)
+    right = side
+    for _ in range(rng.randrange(1, 4)):
+        left = max(0, right - rng.randrange(1, 13))
+        if rng.random() < 0.7:
+            image[-1] |= span(left, right)
+        right = max(0, left - rng.randrange(1, 9))
+    return image

@@ -8,7 +8,7 @@ code it again in MMR for the TX stream.
 
 from dataclasses import dataclass, field
 
-from codes import is_eol
+from codes import EOL, is_eol
 from coding import MMR, EndOfStream, decode_tile, encode_mmr
 from store import TileStore
 
@@ -58,17 +58,29 @@ def tile_stream(header, codes):
     return [header.word] + pack(codes)
 
 
-def find_terminator(bits, position):
+def short_eol_end(bits, position, lacking):
+    """End of an EOL at position that lacks 1 to lacking of its leading zeros, or None."""
+    for missing in range(1, lacking + 1):
+        if bits.startswith(EOL[missing:], position):
+            return position + EOL_BITS - missing
+    return None
+
+
+def find_terminator(bits, position, lacking=0):
     """Bit position just after the first terminator at or after position, or None.
 
-    Six consecutive EOLs are RTC, and two or more followed by anything but an EOL are EOFB.
+    Six consecutive EOLs are RTC, and two or more followed by anything but an EOL are EOFB. The
+    first EOL may lack up to lacking leading zeros when it starts right at position, because the
+    code taken before position ended with that many zeros and they may belong to the EOL.
     """
+    end = short_eol_end(bits, position, lacking)
     while True:
-        start = bits.find("000000000001", position)
-        if start < 0:
-            return None
+        if end is None:
+            start = bits.find(EOL, position)
+            if start < 0:
+                return None
+            end = start + EOL_BITS
         count = 1
-        end = start + EOL_BITS
         while count < 6 and is_eol(bits, end):
             # EOFB with exactly 11 bits of padding looks like a third EOL that ends on the
             # first bit of the next header, so such an EOL counts only with a fourth behind it.
@@ -79,6 +91,7 @@ def find_terminator(bits, position):
         if count >= 2:
             return end
         position = end
+        end = None
 
 
 @dataclass
@@ -136,7 +149,7 @@ def run_stream(words, params):
         if decoded.error is not None:
             result.decode_errors += 1
             if not decoded.terminated:
-                end = find_terminator(bits, decoded.end)
+                end = find_terminator(bits, decoded.end, decoded.tail_zeros)
                 if end is None:
                     raise EndOfStream(decoded.end)
         result.inputs.append(InputTile(index, header, decoded.error, end))

@@ -285,6 +285,27 @@ class DecodeErrors(unittest.TestCase):
         stream = "1" * self.side + EOL + "1" + EOFB
         self.assert_error(self.decode(stream, MMR), BROKEN_TERMINATOR, self.side)
 
+    def test_tail_zeros_of_last_code(self):
+        white_three = bits(run_codes(3, WHITE))
+        self.assertEqual(white_three, "1000")
+        decoded = self.decode(white_three + EOL[3:] + EOL, MH)
+        self.assert_error(decoded, UNKNOWN_CODE, 4)
+        self.assertEqual(decoded.tail_zeros, 3)
+
+        # the empty black run is counted before it fails, so the zeros are those of the code before it
+        decoded = self.decode(white_three + bits(run_codes(0, BLACK)) + EOL * 6, MH)
+        self.assert_error(decoded, NOT_RIGHT_OF_A0, 4)
+        self.assertEqual(decoded.tail_zeros, 3)
+
+        # no code of the tile taken yet
+        decoded = self.decode(MODE_CODES["VR1"] + EOFB, MMR)
+        self.assert_error(decoded, RUN_PAST_END, 0)
+        self.assertEqual(decoded.tail_zeros, 0)
+
+        first = MODE_CODES["H"] + bits(run_codes(self.side - 10, WHITE))
+        decoded = self.decode(first + bits(run_codes(20, BLACK)) + EOFB, MMR)
+        self.assertEqual(decoded.tail_zeros, len(first) - len(first.rstrip("0")))
+
     def test_mmr_pass_to_line_end_after_first_line(self):
         # b1 at 40 and b2 at the line end on the second line
         first = MODE_CODES["H"] + bits(run_codes(40, WHITE)) + bits(run_codes(self.side - 40, BLACK))
@@ -337,6 +358,33 @@ class TerminatorSearch(unittest.TestCase):
 
     def test_no_terminator(self):
         self.assertIsNone(find_terminator("1" * 40 + EOL + "1" * 40, 0))
+
+    def test_first_eol_short(self):
+        # white 3 took the first three zeros of the EOFB
+        stream = "1000" + EOL[3:] + EOL + "1" + "0" * 20
+        self.assertEqual(find_terminator(stream, 4, 3), 4 + 9 + 12)
+        self.assertIsNone(find_terminator(stream, 4))
+        for lacking in (1, 2, 3):
+            stream = "11" + "0" * lacking + EOL[lacking:] + EOL + "1" + "0" * 20
+            self.assertEqual(find_terminator(stream, 2 + lacking, lacking), 2 + 24)
+            self.assertEqual(find_terminator(stream, 2 + lacking, 3), 2 + 24)
+
+    def test_short_eol_within_the_tail(self):
+        stream = "1" + EOL[2:] + EOL + "1" + "0" * 20
+        self.assertNotEqual(find_terminator(stream, 1, 1), 1 + 10 + 12)
+        self.assertEqual(find_terminator(stream, 1, 2), 1 + 10 + 12)
+
+    def test_only_first_eol_short(self):
+        stream = "10" + "1" + EOL[1:] + EOL + "1" + EOL * 2 + "1" + "0" * 20
+        self.assertEqual(find_terminator(stream, 2, 1), 2 + 1 + 11 + 12 + 1 + 24)
+
+    def test_short_eol_after_eofb_padding(self):
+        # EOFB ends at bit 53, 11 bits before the header, so the padding and the header's
+        # first bit look like a third EOL
+        words = [0xFFFF] + pack(["1" * 13 + "0", EOL[1:], EOL]) + [header_word(3, MMR, 0, False)]
+        stream = stream_bits(words)
+        self.assertEqual(stream[53:65], EOL)
+        self.assertEqual(find_terminator(stream, 30, 1), 53)
 
 
 class TileFormat(unittest.TestCase):
@@ -556,6 +604,31 @@ class Stream(unittest.TestCase):
         self.assertEqual(result.inputs[0].error, EXTRA_LINE)
         self.assertEqual(result.inputs[0].end % 16, 5)
         self.assertEqual([record.number for record in result.records], [2])
+
+    def test_mmr_read_as_mh_into_eofb(self):
+        # The last MH code takes one to three zeros of the EOFB's first EOL and the next bits
+        # match no code. The bad tile alone is dropped and both tiles behind it come out.
+        side = self.side
+        rng = random.Random(12)
+        header = Header(0, MH, 3, False)
+        self.assertEqual(header.word, 0xA600)
+        tails = set()
+        for _ in range(3000):
+            codes = encode_mmr(images.nearly_blank(side, rng), side)
+            words = tile_stream(header, codes)
+            decoded = decode_tile(stream_bits(words) + PADDING, 16, MH, side)
+            into = decoded.end - (16 + len(bits(codes)) - 24)
+            if into not in (1, 2, 3) or (into, decoded.tail_zeros) in tails:
+                continue
+            tails.add((into, decoded.tail_zeros))
+            self.assertEqual(decoded.error, UNKNOWN_CODE)
+            self.assertGreaterEqual(decoded.tail_zeros, into)
+            with self.subTest(into=into, zeros=decoded.tail_zeros):
+                words += self.tile(1, MMR, 5, images.text(side, rng)) + self.tile(2, MH, 6, images.text(side, rng))
+                result = run_stream(words, self.params)
+                self.assertEqual((result.decode_errors, result.header_errors), (1, 0))
+                self.assertEqual([record.number for record in result.records], [1, 2])
+        self.assertEqual({into for into, _ in tails}, {1, 2, 3})
 
     def test_wrong_line_count_ends_tile(self):
         # Two short tiles back to back: a search after the first would run into the second.

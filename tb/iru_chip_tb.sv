@@ -845,6 +845,30 @@ module iru_chip_tb;
                case_errors[3], case_errors[0], case_errors[1]);
     endtask
 
+    // MMR tiles under MH headers whose reading fails in the EOFB, each before two good tiles
+    static task run_search();
+      logic [31:0] error_bits;
+
+      load_case("search");
+      write_reg(IRQ_ENABLE, 32'h1 << DECODE_ERROR);
+      write_reg(CONTROL, BOTH_ENABLED);
+      rx_throttle = 1'b1;
+      rx_enable = 1'b1;
+      pop_all_records(1'b1);
+      wait_tx_done(1_000_000.0);
+      check_max_overhead(1'b1);
+      expect_counters(case_errors[3], case_errors[3], case_errors[0], case_errors[1], 0);
+      expect_reg(STATUS, idle_status());
+
+      error_bits = (case_errors[0] > 0 ? 32'h1 << DECODE_ERROR : 32'h0)
+                 | (case_errors[1] > 0 ? 32'h1 << HEADER_ERROR : 32'h0);
+      expect_reg(IRQ_STATUS, error_bits | (32'h1 << DECODE_RECORD) | (32'h1 << ENCODE_RECORD));
+      expect_irq(case_errors[0] > 0, "with DECODE_ERROR enabled after the dropped tiles");
+
+      $display("search: %0d input tiles, %0d good, %0d decode errors, %0d header errors", case_errors[2],
+               case_errors[3], case_errors[0], case_errors[1]);
+    endtask
+
     // Source that uses its whole allowance, then one that ignores rx_stop
     static task run_rx_stop();
       logic [31:0] value;
@@ -1110,9 +1134,34 @@ module iru_chip_tb;
       $display("reset releases: 30 phases, %0d with rx_stop held by the core's reset", core_held);
     endtask
 
+    // A write frame to IRQ_ENABLE whose last rising spi_clk edge comes after_release_ns after rst_n
+    // rises from a 60 ns reset, and whether the core had left reset by then
+    static task write_across_release(input real after_release_ns, input logic [31:0] value,
+                                     output bit core_out);
+      real last_edge_ns;
+      fork
+        spi_write_frame(IRQ_ENABLE, value, 40, 24.0, 40.0);
+        begin
+          repeat (36) @(posedge spi_clk);
+          #(8.0 * SPI_HALF_NS - after_release_ns - 60.0);
+          rst_n = 1'b0;
+          #60.0;
+          rst_n = 1'b1;
+          @(posedge spi_clk);
+          last_edge_ns = $realtime;
+          core_out = core_edges_out >= 2;
+        end
+      join
+      if (last_edge_ns - release_ns < after_release_ns - 0.001 || last_edge_ns - release_ns > after_release_ns + 0.001) begin
+        fail($sformatf("the last bit of a write came %0.3f ns after rst_n rose, meant %0.3f ns",
+                       last_edge_ns - release_ns, after_release_ns));
+      end
+    endtask
+
     static task run_reset_mid();
       logic [31:0] value;
       logic [47:0] in_bits;
+      bit core_out;
 
       // Releases across the clock phases
       sweep_reset_release();
@@ -1188,6 +1237,27 @@ module iru_chip_tb;
       spi_write_frame(IRQ_ENABLE, 32'h55, 39, 24.0, SPI_HALF_NS);
       expect_reg(IRQ_ENABLE, 32'h2a);
       expect_reg(ID, ID_VALUE);
+
+      // Writes whose last bit comes after rst_n rises but before the core leaves reset
+      for (int i = 0; i < 5; i++) begin
+        write_across_release(1.0 + 1.5 * i, 32'h2a, core_out);
+        if (core_out) begin
+          fail($sformatf("the core left reset before the last bit %0.1f ns after the release", 1.0 + 1.5 * i));
+        end
+        wait_core_out_of_reset();
+        wait_ready();
+        expect_reg(IRQ_ENABLE, 32'h0);
+      end
+
+      // A write whose last bit comes 5 ns after the core's latest exit from reset is taken
+      write_across_release(2.0 * core_period + 5.0, 32'h2a, core_out);
+      if (!core_out) begin
+        fail("the core was still in reset 5 ns after its second core_clk edge");
+      end
+      wait_ready();
+      expect_reg(IRQ_ENABLE, 32'h2a);
+      $display("reset_mid: writes 1.0 to 7.0 ns after the release ignored, %0.1f ns after it taken",
+               2.0 * core_period + 5.0);
     endtask
 
     // Waits for irq to reach `level` within `cycles` core cycles of the last data bit
@@ -1688,6 +1758,7 @@ module iru_chip_tb;
     case (test_name)
       "workload":  watchdog_ns = 3_000_000.0;
       "malformed": watchdog_ns = 1_500_000.0;
+      "search":    watchdog_ns = 1_500_000.0;
       "rx_stop":   watchdog_ns = 1_000_000.0;
       "tx_stop":   watchdog_ns = 1_500_000.0;
       "reset_mid": watchdog_ns = 1_000_000.0;
@@ -1711,6 +1782,7 @@ module iru_chip_tb;
       "corners":   steps::run_corners();
       "changes":   steps::run_changes();
       "malformed": steps::run_malformed();
+      "search":    steps::run_search();
       "rx_stop":   steps::run_rx_stop();
       "tx_stop":   steps::run_tx_stop();
       "reset_mid": steps::run_reset_mid();

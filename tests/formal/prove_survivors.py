@@ -100,7 +100,7 @@ MUTANTS = {
              "        cycle_count[18] <= 1'b0;\n      end\n"),
         ]),
     ],
-    "105": [
+    "104": [
         part("iru_core", [
             ("rtl/iru_store_ctrl.sv", "(slot_state[head] == SLOT_READING)", "1'b1"),
         ], [("u_store.u_store_ctrl.release_event", None)], free=QUEUE_INPUTS, lemmas=[RELEASE_LEMMA]),

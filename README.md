@@ -53,7 +53,7 @@ Commit bf9d443 is the release 1.2 candidate; it is not signed off. Two builds of
 - The loops' registers get clock trees of their own (E2), no register shares a clock gate's early net (E3), and `make clock-report` gives insertion delay and skew per clock, mode and corner.
 - The ECO restores parasitics of nets that repair splits or joins, and extracts the fast corner in a session of its own (E4).
 - SRAM input pins carry the macro's share of the antenna ratio in route repair, and `make antenna-strict` runs the stricter deck (E5).
-- Survivor 105 is proved (E6); the fill packs Metal2 bars between wires (E7); the clock tree stage repeats from its commit (E8).
+- Survivor 104 is proved (E6); the fill packs Metal2 bars between wires (E7); the clock tree stage repeats from its commit (E8).
 
 Figures of build 1 of bf9d443 against the targets of this release, where measured:
 
@@ -66,7 +66,7 @@ Figures of build 1 of bf9d443 against the targets of this release, where measure
 | Loop registers' clock arrivals within 0.1 ns at slow | after the tree 0.216 ns (decoder), 0.513 ns (encoder); after the route 0.208 and 0.399 ns | missed |
 | No register more than 1.0 ns from its clock's mean in either mode | 0 after the tree; 75 (func) and 122 (scan_shift) falling-edge bank registers 1.000 to 1.034 ns late after the route, before the clock ECO | open until the final database |
 | ECO estimate against extraction per session | eco_setup_1 +0.082 ns estimated and extracted; eco_setup_2 +0.085 estimated, +0.081 extracted (input passed on); eco_hold hold +0.042 estimated, +0.041 extracted (release 1.1: 0.104 ns apart), setup +0.082 estimated, +0.028 extracted; eco_scan_hold +0.051 hold estimated and extracted | eco_last and the clock ECO not reached |
-| Survivor 105 | proved (`make formal-survivors`: 21, 90, 97 and 105 proved) | met |
+| Survivor 104 | proved (`make formal-survivors`: 21, 90, 97 and 104 proved) | met |
 | Stricter antenna deck, fill windows, sign-off | not run on a 1.2 GDS | open |
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
@@ -77,14 +77,15 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command. Runs the model tests, checks that the committed bench cases are current, runs the store latency bench and the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check with its self-test |
+| `make ci` | The test command. Runs the model tests, checks that the committed bench cases are current, runs the store latency bench and the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the bench tests `search` and `malformed` at a tile side of 192, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check with its self-test |
+| `make bench-tile-side` | The bench tests `search` and `malformed` at another tile side (`TILE_SIDE_RUN`, 192 by default), run by `signoff run --only bench` in a scratch copy of the project whose RTL and cases are made for that side (about 2 minutes) |
 | `make check-scan` | Scan shift simulation through every chain of the placed netlist (about 15 minutes) |
 | `make place` | Synthesis, floorplan, power grid and placement into `build/iru_chip/` |
 | `make finish` | Clock trees, repair, routing, the timing ECO, the last ECO session and the clock ECO, fill and the GDS with seal ring and metal fill (`make cts`, `make route`, `make eco` for the stages on their own) |
 | `make signoff` | Builds the GDS if needed, runs `signoff run signoff/iru_chip.toml` with every check, then the project's own checks: scan shift and four-state simulations of the final netlist with their self-tests, the floorplan check on the final database, the bank path check (`scripts/check_banks.sh`) with its self-test, and the current density check (`scripts/check_current.py`) on the IR check's currents, with its self-test |
 | `make views` | Hand-off views from the final database into `build/iru_chip/views/` (GDS, LEF, DEF, netlists, Liberty and SPEF at three corners, SDCs, the spare list), each read back; about 4 minutes |
 | `make doc-tables` | Pad list, floorplan tables, bank figures and the spare cluster table in `doc/` from the final database |
-| `make formal-survivors` | Equivalence proofs (PDR) of the RTL against each mutant that survives the sign-off draws, at the ports of the smallest module that shows the change (about 5 minutes; 21, 90, 97 and 105 proved); `make formal-survivors-selftest` shows four non-equivalent mutants and a wrong lemma failing |
+| `make formal-survivors` | Equivalence proofs (PDR) of the RTL against each mutant that survives the sign-off draws, at the ports of the smallest module that shows the change (about 5 minutes; 21, 90, 97 and 104 proved); `make formal-survivors-selftest` shows four non-equivalent mutants and a wrong lemma failing |
 | `make clock-report` | Clock insertion delay and skew per clock, mode and corner from the registers' arrivals, and the loop registers' spread, on a built stage (`CLOCK_STAGE=cts`, `route` or `final`); fails on a register more than 1.0 ns from its clock's mean or a loop spread over 0.1 ns |
 | `make spare-image` | Picture of the spare clusters over a built stage (`reports/spares.png`) |
 | `make antenna-strict` | The kit's antenna deck without credit for small diodes, on the final GDS (about 45 minutes; ratios up to 220 may stand) |

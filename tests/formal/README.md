@@ -20,11 +20,11 @@ The script exits non-zero unless every proof passes (or, with `--selftest`, unle
 | 21 | `g_pair[3].u_request.request_enable` is never reset | `iru_core` | PDR, cut at `staging_blocks`, plus an `iru_encoder` lemma by k-induction |
 | 90 | `u_regs.command_valid` is never reset | `iru_regs` | PDR |
 | 97 | `u_encoder.cycle_count[18]` forced to 0 while the count holds | `iru_encoder` | PDR |
-| 105 | `slot_state[head] == SLOT_READING` stuck at 1 in `release_event` | `iru_core` | PDR, cut at `release_event`, with the tile queue lemma |
+| 104 | `slot_state[head] == SLOT_READING` stuck at 1 in `release_event` | `iru_core` | PDR, cut at `release_event`, with the tile queue lemma |
 
 Each mutation is an exact text edit of a copy of the RTL. A never-reset register moves into its own `always_ff` block without a reset, so it loads its D input on every edge, reset or not, and starts from any value. Mutant 21 touches only the pair 3 copy of the request register, through a `NEVER_RESET` parameter of `iru_store_request`.
 
-Mutants 21 and 105 change the ports of every module below `iru_core`. In 21 a request register that powers up at 1 makes banks 6 and 7 do one read while the core is in reset. The read crossbar then shows other data on `staging_blocks` for a few cycles after reset, while `staging_write` is low (`--target iru_store 21` gives a counterexample at step 4). In 105 `iru_store` frees a slot for every `tile_release`, whatever the state of the head slot (`--target iru_store 105` gives a counterexample at step 3). Only the encoder can tell the difference, so both are checked on the core.
+Mutants 21 and 104 change the ports of every module below `iru_core`. In 21 a request register that powers up at 1 makes banks 6 and 7 do one read while the core is in reset. The read crossbar then shows other data on `staging_blocks` for a few cycles after reset, while `staging_write` is low (`--target iru_store 21` gives a counterexample at step 4). In 104 `iru_store` frees a slot for every `tile_release`, whatever the state of the head slot (`--target iru_store 104` gives a counterexample at step 3). Only the encoder can tell the difference, so both are checked on the core.
 
 ## The harness
 
@@ -41,11 +41,11 @@ Both copies are elaborated with `read_slang`, flattened and combined into one mo
 | RX, TX and SPI clocks | In the core, flops on other clocks are cut: both copies read one free value, and the flop inputs of the two copies are compared instead. |
 | Shared logic | A flop or macro whose inputs are identical in both copies once the other shared ones are merged is kept once. The set is found as a fixed point and checked by `opt_merge` before every proof. |
 
-A cut point hands the original's value of a net to the mutant's readers and compares the two values, so the proof only has to show that the net itself agrees. For 105 the cut is `release_event`, which leaves the invariant that `tile_release` only comes while the head slot is READING. For 21 the cut is `staging_blocks`, compared only while `staging_write` is high. A second proof shows that `iru_encoder` gives the same ports when `staging_blocks` is replaced by any value while `staging_write` is low, with the staging flops asserted equal so that k-induction closes.
+A cut point hands the original's value of a net to the mutant's readers and compares the two values, so the proof only has to show that the net itself agrees. For 104 the cut is `release_event`, which leaves the invariant that `tile_release` only comes while the head slot is READING. For 21 the cut is `staging_blocks`, compared only while `staging_write` is high. A second proof shows that `iru_encoder` gives the same ports when `staging_blocks` is replaced by any value while `staging_write` is low, with the staging flops asserted equal so that k-induction closes.
 
-For 105 the decoder and expander outputs into the store, and the coder's `advance`, `coding` and `eofb_due`, are left free in both copies. The harness refuses to do this unless those nets are shared by both copies.
+For 104 the decoder and expander outputs into the store, and the coder's `advance`, `coding` and `eofb_due`, are left free in both copies. The harness refuses to do this unless those nets are shared by both copies.
 
-Without help, PDR on the core was still running at the 1500 s limit on the invariant behind the 105 cut, so we give it as a lemma. A lemma is a module of `formal_lemmas.sv` whose ports read nets of the original, and its assertions are proven in the same run as the comparisons. It is never assumed, so a wrong lemma makes the proof fail and cannot make it pass. Yosys stops when a lemma port and its net differ in width. The tile queue lemma (`formal_release_lemma`) states that:
+Without help, PDR on the core was still running at the 1500 s limit on the invariant behind the 104 cut, so we give it as a lemma. A lemma is a module of `formal_lemmas.sv` whose ports read nets of the original, and its assertions are proven in the same run as the comparisons. It is never assumed, so a wrong lemma makes the proof fail and cannot make it pass. Yosys stops when a lemma port and its net differ in width. The tile queue lemma (`formal_release_lemma`) states that:
 
 - From `head` on, the slots are READING up to `take_pointer`, then FULL, then FILLING at `fill_slot` (just behind `tail`) while `filling` is high, and FREE beyond the `8 - free_slots` slots in use.
 - The number of READING slots equals the tiles that the encoder has yet to release. These are the tile being requested (`request_active`), each staging half that holds a tile's last block row whose last group has not been written (unless that row is still being requested), and a `tile_release` in flight.
@@ -61,12 +61,12 @@ A `tile_release` then always finds the head slot READING, so the original's `rel
 | --- | --- | --- |
 | `command_valid` stuck at 1 | `iru_regs` | counterexample |
 | `record_valid` inverted | `iru_encoder` | counterexample |
-| `full_slots` counts when there is no `done_event` | `iru_core` with the 105 cut, free nets and lemma | counterexample |
-| none, but the tile queue lemma expects `half_last` on block row 14 | `iru_core` with the 105 cut, free nets and lemma | counterexample |
+| `full_slots` counts when there is no `done_event` | `iru_core` with the 104 cut, free nets and lemma | counterexample |
+| none, but the tile queue lemma expects `half_last` on block row 14 | `iru_core` with the 104 cut, free nets and lemma | counterexample |
 | staging mask on `staging_half` in place of `staging_write` | encoder lemma of 21 | counterexample |
 
 ## Limits
 
-The tile queue lemma is written for the 128-pixel tile (8 slots, 16 block rows, two block groups). Another `TILE_SIDE` needs other parameters, and with the wrong ones the 105 proof fails.
+The tile queue lemma is written for the 128-pixel tile (8 slots, 16 block rows, two block groups). Another `TILE_SIDE` needs other parameters, and with the wrong ones the 104 proof fails.
 
 Test mode is not covered. There the chip reset reaches the flops directly and a reset pulse needs no clock edge, so a never-reset flop would keep its value through reset. The RX, TX and SPI logic and the SRAM contents are free in the core proofs, which can only give false failures, never a false pass. The falling-edge bank stage as a wire drops its own power-up value, which is the same in both copies.
