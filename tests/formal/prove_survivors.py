@@ -541,6 +541,9 @@ opt_clean
 tee -o {folder}/miter.stat stat
 write_rtlil {folder}/miter.il
 """)
+    # Undefined constants, such as the bits of a part-select past a vector's end, become free values
+    # in each copy, so a proof holds whatever a synthesis tool puts there. The solver's own lowering
+    # left some of them in place and stopped on them.
     (folder / "miter.sby").write_text(f"""[options]
 mode prove
 depth 3
@@ -551,6 +554,10 @@ depth 3
 [script]
 read_rtlil miter.il
 prep -top miter
+flatten
+techmap
+opt -fast
+setundef -anyseq
 
 [files]
 {folder}/miter.il
