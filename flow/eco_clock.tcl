@@ -115,18 +115,35 @@ if {$best == ""} {
   error "no tree net above [[$input getNet] getName] with room for the inverter"
 }
 
+# The move puts the inverter's long wire on an upper tree net, which slows every register below that net. In the
+# first build that made it with its registers 0.81 ns late, the RX input registers lost 0.1 ns of hold in
+# scan_shift and three of them failed. So the inverter moves only when its registers are further from the mean
+# than the 1.0 ns that the clock report allows.
+set late_limit 1.0
+if {abs($late) <= $late_limit} {
+  puts $report [format "input left on %s, registers within %.1f ns of the mean" [[$input getNet] getName] $late_limit]
+  set best ""
+}
+if {$best == "" && [dict size $early] == 0} {
+  close $report
+  write_db $build/$to.odb
+  exit
+}
+
 # Incremental route of the two nets, with the adjustments of flow/route.tcl
 foreach {layer adjustment} {Metal2 0.6 Metal3 0.5 Metal4 0.0 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/${to}_congestion.rpt
 global_route -start_incremental
-set old_net [$input getNet]
-$input disconnect
-$input connect [lindex $best 0]
-foreach net [list $old_net [lindex $best 0]] {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {$best != ""} {
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect [lindex $best 0]
+  foreach net [list $old_net [lindex $best 0]] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
@@ -168,7 +185,10 @@ if {[file exists $reports/${to}_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-puts $report "input moved to [[lindex $best 0] getName], router DRC markers $markers, antenna violations $antennas"
+if {$best != ""} {
+  puts $report "input moved to [[lindex $best 0] getName]"
+}
+puts $report "router DRC markers $markers, antenna violations $antennas"
 close $report
 write_db $build/$to.odb
 if {$markers > 0 || $antennas > 0} {
