@@ -193,7 +193,7 @@ In the last column, ``test=NAME`` is a run of the top-level testbench tb/iru_chi
      - Registers on a clock gate's early net came 1.3 ns before the mean
      - In scan_shift, two bank write registers hung on a leaf two levels below the root, shared with a clock gate, and were clocked 1.3 ns before the mean; release 1.1 delayed three registers in the clock ECO.
      - medium
-     - The tree stage puts no branch (gate, multiplexer or loop root) on a net with registers, and moves no far register onto a net that feeds a gate or a loop root. scripts/clock_arrivals.tcl gives insertion delay and skew per clock, mode and corner from the registers' arrivals and fails when a register lies more than 1.0 ns from its clock's mean. After the tree of build 1 of bf9d443 no register lay more than 1.0 ns from its clock's mean in either mode or corner. After the route, before the clock ECO, the falling-edge registers at the banks' SRAM pins came 1.000 to 1.034 ns late at the slow corner; the clock ECO's final figures were not measured yet, so its delay step stays.
+     - The tree stage puts no branch (gate, multiplexer or loop root) on a net with registers, and moves no far register onto a net that feeds a gate or a loop root. scripts/clock_arrivals.tcl gives insertion delay and skew per clock, mode and corner from the registers' arrivals and fails when a register lies more than 1.0 ns from its clock's mean. After the tree of build 1 of bf9d443 no register lay more than 1.0 ns from its clock's mean in either mode or corner. After the route of that build, before the clock ECO, the falling-edge registers at the banks' SRAM pins came 1.000 to 1.034 ns late at the slow corner. In build 1 of commit 6f9c022 they came 0.807 ns late, and moving their inverter up the tree cost the RX input registers 0.1 ns of hold in scan_shift, so the clock ECO now moves it only beyond 1.0 ns. The final clock report of commit 35b6a74 has no register more than 1.0 ns from its clock's mean in either mode or corner.
      - ``make clock-report`` at the clock tree stage and on the final database; the sign-off's port skew in scan_shift
    * - E4
      - The ECO's hold estimate ran 0.104 ns pessimistic
