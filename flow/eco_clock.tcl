@@ -12,6 +12,31 @@ read_mode $build/$from.odb scan_shift slow
 read_spef $build/${from}_slow.spef
 report_worst_slack -max
 set block [ord::get_db_block]
+
+# Nets whose extracted network falls apart
+# The detailed router can start a branch with a via on the middle of an earlier segment of the same net. The
+# layout joins them and the extractor does not: in build 1 of commit 35b6a74 the tie net spare_114_low_1 came out
+# in two pieces, and sign-off failed its parasitics check. Such nets are routed again below. Chip ports reach their
+# pads with no wire, and nets that drive nothing need none, so only nets with loads of their own count.
+proc split_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $annotation "\n"] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin == ""} {
+      continue
+    }
+    set net [$pin net]
+    if {$net != "NULL" && $net != "" && [get_ports -quiet -of_objects $net] == ""
+        && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend nets [[sta::sta_to_db_net $net] getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+set split [split_nets]
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2}]
 
 proc sta_pin {iterm} {
@@ -124,7 +149,8 @@ if {abs($late) <= $late_limit} {
   puts $report [format "input left on %s, registers within %.1f ns of the mean" [[$input getNet] getName] $late_limit]
   set best ""
 }
-if {$best == "" && [dict size $early] == 0} {
+puts $report "nets routed again for an extracted network in pieces: [llength $split] $split"
+if {$best == "" && [dict size $early] == 0 && [llength $split] == 0} {
   close $report
   write_db $build/$to.odb
   exit
@@ -136,14 +162,19 @@ foreach {layer adjustment} {Metal2 0.6 Metal3 0.5 Metal4 0.0 Metal5 0.15} {
 }
 global_route -congestion_report_file $reports/${to}_congestion.rpt
 global_route -start_incremental
+set rerouted {}
 if {$best != ""} {
   set old_net [$input getNet]
   $input disconnect
   $input connect [lindex $best 0]
-  foreach net [list $old_net [lindex $best 0]] {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  lappend rerouted $old_net [lindex $best 0]
+}
+foreach name $split {
+  lappend rerouted [$block findNet $name]
+}
+foreach net $rerouted {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
@@ -188,9 +219,12 @@ if {[file exists $reports/${to}_drc.rpt]} {
 if {$best != ""} {
   puts $report "input moved to [[lindex $best 0] getName]"
 }
-puts $report "router DRC markers $markers, antenna violations $antennas"
+extract_routed slow ${to}_check
+set still_split [split_nets]
+puts $report "router DRC markers $markers, antenna violations $antennas, nets whose extracted network is in pieces\
+  [llength $still_split] $still_split"
 close $report
 write_db $build/$to.odb
-if {$markers > 0 || $antennas > 0} {
-  error "$to left $markers DRC markers and $antennas antenna violations"
+if {$markers > 0 || $antennas > 0 || [llength $still_split] > 0} {
+  error "$to left $markers DRC markers, $antennas antenna violations and [llength $still_split] nets in pieces"
 }
