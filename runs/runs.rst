@@ -32,4 +32,6 @@ release-1.1.rst (4b0dc6c)         4b0dc6c sign-off        +0.084    0          +
 release-1.2.rst (build X1)        0cccebd route           +0.079    0          -0.014    0        n/a   not kept
 release-1.2.rst (builds A, B)     764ad9d clock tree      -0.014    -0.020     +0.050    n/a      n/a   2.44
 release-1.2.rst (builds 1, 2)     bf9d443 timing ECO      +0.031    0          +0.051    0        0     2.46
+search-repair.rst (builds 1, 2)   6f9c022 GDS, hold fail  +0.221    0          -0.078    0        n/a   2.46
+search-repair.rst (build 1)       35b6a74 sign-off, fail  +0.221    0          +0.018    0        0     2.46
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

@@ -4,70 +4,45 @@ Monadnock-IRU is a bi-level image rotation coprocessor for copiers. It takes 128
 
 ![Routed chip](runs/routed.png)
 
-The routed chip of build B of commit 4b0dc6c (runs/release-1.1.rst), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
+The routed chip of build 1 of commit 35b6a74 (runs/search-repair.rst), drawn by flow/image.tcl at the end of `make finish`: the bank column of four facing pairs in the middle, the RX FIFO on the west and the TX FIFO on the east beside their ports, and the process-monitor keep-out in the southwest corner.
 
 ## Status
 
-**Release 1.1 is signed off** at commit 2d15f3e, whose design and flow are those of 4b0dc6c and whose runs/signoff.csv holds the record. Build B of 4b0dc6c, whose stages up to the last ECO ran from an empty build folder, gave `SIGNOFF PASS iru_chip: 29 passed` with `make signoff SIGNOFF_FLAGS=--record`, whose own checks all passed, and `SIGNOFF PASS iru_chip: 30 passed` with `signoff run signoff/iru_chip.toml --release` (runs/release-1.1.rst). Build A, made side by side from its own empty folder, agreed with build B in every stage hash and in the GDS geometry.
+**Not signed off.** The layout of the current commit carries two repairs of the decoder and the SPI port and the spare cells and flow changes made since release 1.1 (listed below). Its full sign-off run (`make signoff SIGNOFF_FLAGS=--record` on build 1 of commit 35b6a74) passed 28 checks and failed one: `parasitics`, because the extracted network of one spare tie net (`spare_114_low_1`) came out in two pieces. The detailed router had started a branch of that net with a via on the middle of its own Metal2 segment, which the layout joins (LVS passed) and the extractor does not. Commit d123026 routes such nets again in the clock ECO stage and checks them after the route. The database that it makes has not yet been through a full sign-off run, so the figures below are those of the 35b6a74 run, and that run's own checks were not reached (runs/search-repair.rst). Release 1.1 (commit 2d15f3e) remains the last signed-off layout.
 
-Release 1.0 (commit e424852) did not rebuild to sign-off from an empty build folder (runs/release-1.0-rebuild.rst): its figures came from run 11, which reused the route and ECO databases of an earlier build, and a clean build ended at -0.051 ns of setup and stopped on the fill's density check. Release 1.1 changes the following, each for a cause found in that build:
+Against release 1.1 this layout changes the following:
 
-- The clock tree stage hangs each SRAM clock pin on a leaf chosen from its read registers sorted by name, so the tree no longer depends on the heap layout, and every stage writes the hashes of its databases (`reports/stage_hashes.txt`).
-- The decoder's code error acts one cycle late through a register of its own, which took the worst placed path from +0.058 to +0.302 ns, and chained repair buffers are removed at placement.
-- The timing ECO repairs on the extracted parasitics of every unchanged net, takes back a losing round and passes on only a result that is not worse; each setup session's estimate came within 0.012 ns of its extraction.
-- The fill aims 2 points inside the deck's density limits.
-- The clock ECO delays registers whose clock comes more than 1.1 ns before the mean in scan_shift, which the first sign-off of the candidate failed (port skew 1.238 ns against 1.2 ns).
-- The Gray pointer crossings are bounded by the source period, the hand-off views lose the two invented tx_clk_out arcs, the ECO has an antenna buffer fallback, and a test-mode bench run and formal proofs answer mutant survivors (doc/design_review.rst).
+- The decoder's terminator search after a decode error also takes, as its first EOL, one that lacks as many leading zeros as the last code ended with (at most three). Before, an MMR tile under a header that said MH, or any error that showed inside a terminator, could cost the next good tile as well, which was then lost without a count (the bench's `search` test, at tile sides 128 and 192).
+- Only the SPI write toggle is cleared by the core's reset, and the address and data holding flops have no reset, so a reset release that meets a write's last bit takes the whole write or none of it. The waiver of that crossing says so.
+- Spare cells for a later change in the metal and via layers alone: 118 clusters, 1,083 gates (1.50% of 72,197 logic cells) and 573 tie cells, none farther than 148.4 um from any logic cell: 118 resettable scan flops (sg13g2_sdfrbpq_1), 118 inverters, 212 NAND2, 125 NOR2, 156 OAI21, 118 2:1 muxes, 118 XNOR2 and 118 sg13g2_buf_8 (doc/floorplan.rst, Spare cells). Inputs are tied through their own cluster's tie cells and outputs are open. The spares are kept from every repair step, counted apart in the flow's reports, listed by `make views` and checked by the floorplan check.
+- The flow's wire model is fitted to the extraction layer by layer and per corner, placement repair uses the long nets' resistance, and the route repairs setup and hold at both corners on the global route. The loops' registers get clock trees of their own, no register shares a clock gate's early net, and the clock tree stage takes its branches in name order, so that it repeats from its commit. The ECO restores the parasitics of nets that repair splits or joins, SRAM input pins carry the macro's share of the antenna ratio in route repair, and the fill packs Metal2 bars between wires (doc/design_review.rst, E1 to E8).
+- The clock ECO moves the banks' falling-edge clock inverter only when those registers are more than 1.0 ns from the clock's mean (0.81 ns in this build, so it stayed).
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS +0.084 ns at func slow (`u_decoder.g_start[0].start_copy` to `u_decoder.mask[29]`), no failing endpoint | 4b0dc6c sign-off | met |
-| Hold 50 ps uncertainty, slow and fast corners | WNS +0.023 ns (scan_shift, fast corner), +0.024 ns in func at the fast corner | 4b0dc6c sign-off | met |
-| RX input 4.0 ns max, 1.0 ns min from rx_clk | met in both modes at all corners | 4b0dc6c sign-off | met |
-| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | met at all corners | 4b0dc6c sign-off | met |
-| SPI input 8 ns, output 9 ns | met | 4b0dc6c sign-off | met |
-| Scan shift at 25 MHz, 25% tester budget | met (+0.694 ns setup at slow) | 4b0dc6c sign-off | met |
-| Port register skew and clock-pin slew | worst port skew 0.968 ns (limit 1.2 ns in scan_shift), clock-pin slew 93 ps at typical | 4b0dc6c sign-off | met |
-| Slew, capacitance and fanout | within limits | 4b0dc6c sign-off | met |
-| C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload, 4b0dc6c sign-off | met in RTL simulation |
-| Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh on build B of 4b0dc6c | met |
-| About 30,000 cells (ceiling 60,000) | 57,744 logic cells (sign-off's count; 129,180 cells with pads, macros, buffers and ties) | 4b0dc6c sign-off | above the estimate, under the ceiling |
-| Starting utilization 46% | 48.0% planned on the outline frozen at RTL freeze (core 2207.52 um, die 2933.28 um) | floorplan | starting figure exceeded, outline held |
-| Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the final database | met |
-| Static IR drop 2% per rail | 0.82% on the worst rail; power 115.4 mW on the workload at typical | 4b0dc6c sign-off | met |
-| Core ring and pad connections within the LEF's DC limits | every supply segment and via within its limit (scripts/check_current.py on the run's currents; fails at four times them) | own check after 4b0dc6c sign-off | met |
-| LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 4b0dc6c sign-off | met |
-| DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill | 4b0dc6c sign-off | met |
-| Die area at most 8,610,000 um2 | 8,604,132 um2 | 4b0dc6c sign-off | met |
+| core_clk 7.5 ns, slow corner, 5% OCV, setup | WNS +0.221 ns at func slow, no failing endpoint | 35b6a74 sign-off | met |
+| Hold 50 ps uncertainty, slow and fast corners | WNS +0.018 ns (scan_shift, typical corner), +0.051 ns in func at the fast corner | 35b6a74 sign-off | met |
+| RX input 4.0 ns max, 1.0 ns min from rx_clk | met in both modes at all corners | 35b6a74 sign-off | met |
+| TX output 4.5 ns setup, 1.0 ns hold at tx_clk_out, 10 pF | met at all corners (flow's window: +0.758 / +1.008 ns at slow, +0.442 / +2.458 ns at fast) | 35b6a74 sign-off | met |
+| SPI input 8 ns, output 9 ns | met | 35b6a74 sign-off | met |
+| Scan shift at 25 MHz, 25% tester budget | met (+0.854 ns setup at slow) | 35b6a74 sign-off | met |
+| Port register skew and clock-pin slew | worst port skew 0.891 ns (limit 1.2 ns in scan_shift), clock-pin slew 90 ps | 35b6a74 sign-off | met |
+| Slew, capacitance and fanout | within limits | 35b6a74 sign-off | met |
+| C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload, 35b6a74 sign-off | met in RTL simulation |
+| Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh on build 1 of 35b6a74 (`make doc-tables`) | met |
+| About 30,000 cells (ceiling 60,000) | 57,779 logic cells (sign-off's count; 129,267 cells with pads, macros, buffers and ties) | 35b6a74 sign-off | above the estimate, under the ceiling |
+| Starting utilization 46% | 45.9% of the rows after placement, 50.5% after the route (core 2207.52 um, die 2933.28 um) | flow of 35b6a74 | met |
+| Keep-out corner, one fifth of the core side | 441.5 um square, empty on every layer | scripts/check_floorplan.py on the placed database (CI) | met; not run on the final database of this layout |
+| Static IR drop 2% per rail | 0.79% on the worst rail; power 115.5 mW on the workload at typical | 35b6a74 sign-off | met |
+| Core ring and pad connections within the LEF's DC limits | not run on this layout (scripts/check_current.py is one of the own checks that the run did not reach) | | open |
+| LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 35b6a74 sign-off | met |
+| Extracted parasitics on every loaded net | one spare tie net in two pieces; routed again at d123026, whose database is not yet signed off | 35b6a74 sign-off | failed, repair not yet signed off |
+| DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill; lowest 800 um window 29.16% (Metal5) | 35b6a74 sign-off | met |
+| Die area at most 8,610,000 um2 | 8,604,132 um2 | 35b6a74 sign-off | met |
 
-Known weaknesses of release 1.1: it has no spare cells, so a change to its function needs new base layers. Its route lost the placed margin (-0.549 ns before the ECO), its loop registers sat on common leaves, two bank write registers shared a clock gate's early net, the ECO's hold estimate ran 0.1 ns pessimistic in one session, a stricter copy of the kit's antenna deck marks a gate inside the TX FIFO's SRAM at a cumulative ratio of 241.6 (the sign-off's antenna check passes), and Metal2 beside the keep-out reached 25.73% against the fill's aim of 27% (the deck's limit is 25%). Release 1.2 answers each of these (doc/design_review.rst, E1 to E8).
+Flow figures of build 1, func mode at the slow corner unless named (runs/search-repair.rst): placed +0.290 ns; after the clock tree +0.018 ns, hold +0.050 ns at the fast corner; global route -0.012 ns, hold -0.028 ns; routed and extracted before any ECO +0.222 ns, hold +0.123 ns (slow) and -0.020 ns (fast), so both loops kept more than the +0.1 ns asked of them and hold after the route stayed above -0.05 ns. The ECO sessions' estimates came within 0.025 ns of their extractions. Misses that stay listed: the global-route estimate is 0.268 ns pessimistic on average at the worst 100 endpoints (target 0.1 ns), and the loop registers' clock arrivals spread by 0.105 ns (decoder) and 0.527 ns (encoder) at the slow corner (target 0.1 ns). No register is more than 1.0 ns from its clock's mean in either mode.
 
-To build release 1.1 again: `git worktree add ../iru-1.1 2d15f3e`, then in that folder `make finish` and `make signoff` (its build folder starts empty; runs/release-1.1-stage-hashes.txt holds the hashes of its stages, and a rebuild on a second machine reproduced them through the route and the first two ECO sessions).
-
-### Release 1.2, in progress
-
-Commit bf9d443 is the release 1.2 candidate; it is not signed off. Two builds of it from empty build folders agreed in every stage hash from synthesis through the timing ECO stage (func slow +0.031 ns setup, hold +0.051 ns at the fast corner after it), where the session that made them ended (runs/release-1.2.rst). What changes from 1.1, and why:
-
-- Spare cells for a metal-only change: 114 clusters, 1,081 gates (1.50% of 72,040 logic cells) and 572 tie cells, none farther than 148.2 um from any logic cell: 114 resettable scan flops (sg13g2_sdfrbpq_1), 115 inverters, 215 NAND2, 129 NOR2, 166 OAI21, 114 2:1 muxes, 114 XNOR2 and 114 sg13g2_buf_8 (doc/floorplan.rst, Spare cells). Inputs tied through their own cluster's tie cells, outputs open, kept from every repair step, counted apart in the flow's reports, listed by `make views` and checked by the floorplan check.
-- The flow's wire model is fitted to the extraction layer by layer and per corner, placement repair uses the long nets' resistance, and the route repairs setup and hold at both corners on the global route (E1).
-- The loops' registers get clock trees of their own (E2), no register shares a clock gate's early net (E3), and `make clock-report` gives insertion delay and skew per clock, mode and corner.
-- The ECO restores parasitics of nets that repair splits or joins, and extracts the fast corner in a session of its own (E4).
-- SRAM input pins carry the macro's share of the antenna ratio in route repair, and `make antenna-strict` runs the stricter deck (E5).
-- Survivor 104 is proved (E6); the fill packs Metal2 bars between wires (E7); the clock tree stage repeats from its commit (E8).
-
-Figures of build 1 of bf9d443 against the targets of this release, where measured:
-
-| Target | Measured | State |
-| --- | --- | --- |
-| Two builds agree stage by stage | all 40 stage hashes identical, synthesis through the ECO stage; eco_last, clock ECO and GDS not reached | open |
-| Setup after the route, before any ECO, at least +0.1 ns on the loops | encoder's loop +0.549 ns, decoder's +0.006 ns (release 1.1: -0.549 ns) | missed by 0.094 ns (decoder) |
-| Hold after the route not below -0.05 ns | +0.072 ns slow, -0.127 ns fast (scan data inputs of the expander's registers in func mode) | missed at the fast corner |
-| Global-route estimate within 0.1 ns of the extraction at the worst 100 endpoints | mean error -0.360 ns, all pessimistic | missed |
-| Loop registers' clock arrivals within 0.1 ns at slow | after the tree 0.216 ns (decoder), 0.513 ns (encoder); after the route 0.208 and 0.399 ns | missed |
-| No register more than 1.0 ns from its clock's mean in either mode | 0 after the tree; 75 (func) and 122 (scan_shift) falling-edge bank registers 1.000 to 1.034 ns late after the route, before the clock ECO | open until the final database |
-| ECO estimate against extraction per session | eco_setup_1 +0.082 ns estimated and extracted; eco_setup_2 +0.085 estimated, +0.081 extracted (input passed on); eco_hold hold +0.042 estimated, +0.041 extracted (release 1.1: 0.104 ns apart), setup +0.082 estimated, +0.028 extracted; eco_scan_hold +0.051 hold estimated and extracted | eco_last and the clock ECO not reached |
-| Survivor 104 | proved (`make formal-survivors`: 21, 90, 97 and 104 proved) | met |
-| Stricter antenna deck, fill windows, sign-off | not run on a 1.2 GDS | open |
+Release 1.1 (commit 2d15f3e, runs/release-1.1.rst) stays signed off as it was, with the decoder's old search and no spare cells. To build it again: `git worktree add ../iru-1.1 2d15f3e`, then in that folder `make finish` and `make signoff` (its build folder starts empty; runs/release-1.1-stage-hashes.txt holds the hashes of its stages, and a rebuild on a second machine reproduced them through the route and the first two ECO sessions). On this layout `make doc-tables` ran (doc/ tables from build 1 of 35b6a74). `make views` stopped in its read-back on the same split tie net (the view SPEF has no connected network for it), and `make antenna-strict` and `signoff run --release` were not run.
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
@@ -94,7 +69,7 @@ The project needs the tools of its machine: `signoff` (the sign-off command), Op
 | `make grt_trial` | Global-route trial of the placed chip (channel sizing) |
 | `python3 model/gen_cases.py` | Writes the bench cases in `tests/cases/` |
 
-Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. `make ci` took about 18 minutes on a clean clone, the flow from synthesis to GDS about 3 hours 15 minutes (release 1.1, two builds side by side), `make signoff` about 2.5 hours on release 1.1 (100 minutes in the command, nearly 90 of them in one part of the extra-rules DRC, and 45 minutes of own checks), `signoff run --release` 43 minutes, and `make views` 4.5 minutes; the release 1.2 candidate, with three builds side by side, took 2 hours 10 minutes from synthesis to the end of the route (1 hour 45 minutes of it in the route stage) and about 45 minutes for the first ECO session; `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
+Each flow stage reruns only when the content of its inputs or settings changes, and writes the hashes of the databases it wrote to `reports/stage_hashes.txt`. `build/` may be a link to a cache folder. On the present machine `make ci` took about 25 minutes on a clean clone, the flow from synthesis to GDS 2 hours 40 minutes (commit 6f9c022, two builds side by side; 35 minutes of it in the route stage and 62 in the timing ECO), and the sign-off command 80 minutes, 75 of them in one part of the extra-rules DRC. On the earlier machine the flow took 3 hours 15 minutes (release 1.1), `make signoff` about 2.5 hours with 45 minutes of own checks, `signoff run --release` 43 minutes and `make views` 4.5 minutes. `make signoff SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv.
 
 ## Layout of the repository
 
