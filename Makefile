@@ -359,7 +359,7 @@ views-read: | $(LOGS)
 	done
 	$(call run,env VIEWS_NETLISTS="$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v" \
 	  $(YOSYS) -c flow/views_netlist.tcl,views_read_netlists)
-	$(call run,python3 scripts/spare_tables.py --read-back $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv $(VIEWS_DIR)/$(DESIGN_TOP).v,views_read_spares)
+	$(call run,PYTHONPATH=scripts $(OPENROAD_PYTHON) scripts/spare_tables.py --read-back $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv $(VIEWS_DIR)/$(DESIGN_TOP).v,views_read_spares)
 	grep -h "^VIEW " $(LOGS)/views_read_*.log
 	if grep -h "VIEWS CHECK FAILED" $(LOGS)/views_read_*.log; then exit 1; fi
 	test $$(grep -h "^VIEWS READ" $(LOGS)/views_read_*.log | wc -l) -eq $$((4 + $(words $(VIEW_READINGS)) + $(words $(VIEW_LIBERTY))))
@@ -405,7 +405,7 @@ views-selftest: | $(LOGS)
 	grep "Assertion failed" $(LOGS)/views_selftest_netlist.log
 	rm $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_spares.csv
 	sed 's/,sg13g2_nand2_1,/,sg13g2_nand2_2,/' $(VIEWS_DIR)/$(DESIGN_TOP)_spares.csv > $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_spares.csv
-	if python3 scripts/spare_tables.py --read-back $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_spares.csv $(VIEWS_DIR)/$(DESIGN_TOP).v \
+	if PYTHONPATH=scripts $(OPENROAD_PYTHON) scripts/spare_tables.py --read-back $(VIEWS_DIR)_damaged/$(DESIGN_TOP)_spares.csv $(VIEWS_DIR)/$(DESIGN_TOP).v \
 	  > $(LOGS)/views_selftest_spares.log 2>&1; then \
 	  echo "spare_tables.py passed a spare list with a wrong master"; exit 1; \
 	fi
