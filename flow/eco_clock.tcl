@@ -219,12 +219,14 @@ if {[file exists $reports/${to}_drc.rpt]} {
 if {$best != ""} {
   puts $report "input moved to [[lindex $best 0] getName]"
 }
+
+# The extraction drops the router's patches from the wires, so the database is written before it.
+write_db $build/$to.odb
 extract_routed slow ${to}_check
 set still_split [split_nets]
 puts $report "router DRC markers $markers, antenna violations $antennas, nets whose extracted network is in pieces\
   [llength $still_split] $still_split"
 close $report
-write_db $build/$to.odb
 if {$markers > 0 || $antennas > 0 || [llength $still_split] > 0} {
   error "$to left $markers DRC markers, $antennas antenna violations and [llength $still_split] nets in pieces"
 }
