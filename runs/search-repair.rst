@@ -203,3 +203,27 @@ tie cell. The shapes touch, so LVS joins them, but the wire's own record starts 
 branch, and the extractor's network of the net falls into the piece with the tie cell and the piece with the
 spare inputs. Commit d123026 finds such nets in the clock ECO stage from the extraction of the last ECO session,
 routes them again and checks the extraction after the route; the stage fails if one is left.
+
+The split net routed again
+--------------------------
+
+In the clock ECO stage of d123026 the net was found in the last ECO session's extraction, routed again, and came
+out whole (``nets routed again for an extracted network in pieces: 1 spare_114_low_1``, then ``nets whose extracted
+network is in pieces 0``). Build 2 made the same stage with the same hashes. ``make views`` then read back every
+view of that database (the SPEF of each corner with no loaded net unannotated), once the spare list's read-back ran
+in OpenROAD's Python (commit ef1ded3; it had stopped on ``import odb`` under the plain interpreter), and its
+self-test rejected every damaged view.
+
+A full sign-off run on that database was started and stopped once its routing check had failed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 188 s
+   FAIL  routing      5 of 9 items passed, 646 s
+           fail rules/Min_Area/Metal2: 15297 in .../routing/violations.txt
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The stage had written its database after the extraction that checks the rerouted nets, and the extraction takes
+the router's minimum-area patches off the wires. Commit 15300a7 writes the database first. The other 25 checks that
+had ended by then passed, among them slack, electrical, clocks, equiv, gatesim, power and ir. LVS and DRC had not
+ended.

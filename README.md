@@ -8,7 +8,7 @@ The routed chip of build 1 of commit 35b6a74 (runs/search-repair.rst), drawn by 
 
 ## Status
 
-**Not signed off.** The layout of the current commit carries two repairs of the decoder and the SPI port and the spare cells and flow changes made since release 1.1 (listed below). Its full sign-off run (`make signoff SIGNOFF_FLAGS=--record` on build 1 of commit 35b6a74) passed 28 checks and failed one: `parasitics`, because the extracted network of one spare tie net (`spare_114_low_1`) came out in two pieces. The detailed router had started a branch of that net with a via on the middle of its own Metal2 segment, which the layout joins (LVS passed) and the extractor does not. Commit d123026 routes such nets again in the clock ECO stage and checks them after the route. The database that it makes has not yet been through a full sign-off run, so the figures below are those of the 35b6a74 run, and that run's own checks were not reached (runs/search-repair.rst). Release 1.1 (commit 2d15f3e) remains the last signed-off layout.
+**Not signed off.** The layout of the current commit carries two repairs of the decoder and the SPI port and the spare cells and flow changes made since release 1.1 (listed below). Its last full sign-off run (`make signoff SIGNOFF_FLAGS=--record` on build 1 of commit 35b6a74) passed 28 checks and failed one: `parasitics`, because the extracted network of one spare tie net (`spare_114_low_1`) came out in two pieces. The detailed router had started a branch of that net with a via on the middle of its own Metal2 segment, which the layout joins (LVS passed) and the extractor does not. The clock ECO stage now routes such nets again and checks them after the route (commits d123026 and 15300a7), and `make views` then read back every view. The database of the current commit has not yet been through a full sign-off run, so the figures below are those of the 35b6a74 run, whose own checks were stopped in the first of them (runs/search-repair.rst). Release 1.1 (commit 2d15f3e) remains the last signed-off layout.
 
 Against release 1.1 this layout changes the following:
 
@@ -36,13 +36,13 @@ Against release 1.1 this layout changes the following:
 | Static IR drop 2% per rail | 0.79% on the worst rail; power 115.5 mW on the workload at typical | 35b6a74 sign-off | met |
 | Core ring and pad connections within the LEF's DC limits | not run on this layout (scripts/check_current.py is one of the own checks that the run did not reach) | | open |
 | LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 35b6a74 sign-off | met |
-| Extracted parasitics on every loaded net | one spare tie net in two pieces; routed again at d123026, whose database is not yet signed off | 35b6a74 sign-off | failed, repair not yet signed off |
+| Extracted parasitics on every loaded net | one spare tie net in two pieces; routed again by the clock ECO stage since d123026, whose parasitics check then passed | 35b6a74 sign-off, d123026 sign-off (stopped) | failed at 35b6a74, repair not yet signed off |
 | DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill; lowest 800 um window 29.16% (Metal5) | 35b6a74 sign-off | met |
 | Die area at most 8,610,000 um2 | 8,604,132 um2 | 35b6a74 sign-off | met |
 
 Flow figures of build 1, func mode at the slow corner unless named (runs/search-repair.rst): placed +0.290 ns; after the clock tree +0.018 ns, hold +0.050 ns at the fast corner; global route -0.012 ns, hold -0.028 ns; routed and extracted before any ECO +0.222 ns, hold +0.123 ns (slow) and -0.020 ns (fast), so both loops kept more than the +0.1 ns asked of them and hold after the route stayed above -0.05 ns. The ECO sessions' estimates came within 0.025 ns of their extractions. Misses that stay listed: the global-route estimate is 0.268 ns pessimistic on average at the worst 100 endpoints (target 0.1 ns), and the loop registers' clock arrivals spread by 0.105 ns (decoder) and 0.527 ns (encoder) at the slow corner (target 0.1 ns). No register is more than 1.0 ns from its clock's mean in either mode.
 
-Release 1.1 (commit 2d15f3e, runs/release-1.1.rst) stays signed off as it was, with the decoder's old search and no spare cells. To build it again: `git worktree add ../iru-1.1 2d15f3e`, then in that folder `make finish` and `make signoff` (its build folder starts empty; runs/release-1.1-stage-hashes.txt holds the hashes of its stages, and a rebuild on a second machine reproduced them through the route and the first two ECO sessions). On this layout `make doc-tables` ran (doc/ tables from build 1 of 35b6a74). `make views` stopped in its read-back on the same split tie net (the view SPEF has no connected network for it), and `make antenna-strict` and `signoff run --release` were not run.
+Release 1.1 (commit 2d15f3e, runs/release-1.1.rst) stays signed off as it was, with the decoder's old search and no spare cells. To build it again: `git worktree add ../iru-1.1 2d15f3e`, then in that folder `make finish` and `make signoff` (its build folder starts empty; runs/release-1.1-stage-hashes.txt holds the hashes of its stages, and a rebuild on a second machine reproduced them through the route and the first two ECO sessions). On this layout `make doc-tables` ran (doc/ tables from build 1 of 35b6a74), and `make views` read back every view of the database of d123026, which differs from the current one only in the router's patches. `make antenna-strict` and `signoff run --release` were not run.
 
 The RTL is frozen at commit e34c6e7. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
