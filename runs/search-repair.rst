@@ -227,3 +227,19 @@ The stage had written its database after the extraction that checks the rerouted
 the router's minimum-area patches off the wires. Commit 15300a7 writes the database first. The other 25 checks that
 had ended by then passed, among them slack, electrical, clocks, equiv, gatesim, power and ir. LVS and DRC had not
 ended.
+
+On the final database of 15300a7 (build 1's copy, the clock ECO stage and the GDS made again), the stage routed the
+net again and found it whole, the flow's final timing was that of 35b6a74, and a partial sign-off run passed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 106 s
+   PASS  slack        42 of 42 items passed, 107 s
+   PASS  electrical   19 of 19 items passed, 107 s
+   PASS  routing      6 of 6 items passed, 231 s
+   SIGNOFF PARTIAL iru_chip (not signed off): 4 passed
+
+``make own-floorplan`` passed on it as well. The full sign-off run of this database (``make signoff
+SIGNOFF_FLAGS=--record``, about 85 minutes for the command on this machine, then the own checks) was not made in
+this session, so the layout is not signed off and runs/signoff.csv still holds the record of release 1.1. Not run
+on this layout either: ``make antenna-strict`` and ``signoff run --release``.

@@ -8,7 +8,7 @@ The routed chip of build 1 of commit 35b6a74 (runs/search-repair.rst), drawn by 
 
 ## Status
 
-**Not signed off.** The layout of the current commit carries two repairs of the decoder and the SPI port and the spare cells and flow changes made since release 1.1 (listed below). Its last full sign-off run (`make signoff SIGNOFF_FLAGS=--record` on build 1 of commit 35b6a74) passed 28 checks and failed one: `parasitics`, because the extracted network of one spare tie net (`spare_114_low_1`) came out in two pieces. The detailed router had started a branch of that net with a via on the middle of its own Metal2 segment, which the layout joins (LVS passed) and the extractor does not. The clock ECO stage now routes such nets again and checks them after the route (commits d123026 and 15300a7), and `make views` then read back every view. The database of the current commit has not yet been through a full sign-off run, so the figures below are those of the 35b6a74 run, whose own checks were stopped in the first of them (runs/search-repair.rst). Release 1.1 (commit 2d15f3e) remains the last signed-off layout.
+**Not signed off.** The layout of the current commit carries two repairs of the decoder and the SPI port and the spare cells and flow changes made since release 1.1 (listed below). Its last full sign-off run (`make signoff SIGNOFF_FLAGS=--record` on build 1 of commit 35b6a74) passed 28 checks and failed one: `parasitics`, because the extracted network of one spare tie net (`spare_114_low_1`) came out in two pieces. The detailed router had started a branch of that net with a via on the middle of its own Metal2 segment, which the layout joins (LVS passed) and the extractor does not. The clock ECO stage now routes such nets again and checks them after the route (commits d123026 and 15300a7), and `make views` then read back every view. On the database of the current commit a partial run of the parasitics, routing, slack and electrical checks passed, and so did the floorplan check, but it has not yet been through a full sign-off run. The figures below are therefore those of the 35b6a74 run, whose own checks were stopped in the first of them (runs/search-repair.rst). Release 1.1 (commit 2d15f3e) remains the last signed-off layout.
 
 Against release 1.1 this layout changes the following:
 
@@ -36,7 +36,7 @@ Against release 1.1 this layout changes the following:
 | Static IR drop 2% per rail | 0.79% on the worst rail; power 115.5 mW on the workload at typical | 35b6a74 sign-off | met |
 | Core ring and pad connections within the LEF's DC limits | not run on this layout (scripts/check_current.py is one of the own checks that the run did not reach) | | open |
 | LVS, antennas, routing layers | LVS 24 of 24 items with the reserved pads on chip ports; antennas clean; no signal wire on TopMetal1 or TopMetal2 | 35b6a74 sign-off | met |
-| Extracted parasitics on every loaded net | one spare tie net in two pieces; routed again by the clock ECO stage since d123026, whose parasitics check then passed | 35b6a74 sign-off, d123026 sign-off (stopped) | failed at 35b6a74, repair not yet signed off |
+| Extracted parasitics on every loaded net | one spare tie net in two pieces at 35b6a74; routed again by the clock ECO stage, after which the parasitics and routing checks passed | 35b6a74 sign-off, partial sign-off of 15300a7 | failed at 35b6a74, passed in a partial run, not signed off |
 | DRC, seal ring and fill | 0 markers from the kit's main and extra rules and density rules, on the GDS with seal ring and the project's own fill; lowest 800 um window 29.16% (Metal5) | 35b6a74 sign-off | met |
 | Die area at most 8,610,000 um2 | 8,604,132 um2 | 35b6a74 sign-off | met |
 
