@@ -30,11 +30,16 @@ else
     write_verilog -noattr $design"
 fi
 
+# The kit's flops and latches change Q in the same time step as their clock.
+# Behind the buffers of a clock tree the next flop would then take the new
+# value, so our copy of the models gives Q 0.1 ns of delay, as in the scan check.
+sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.1) (\2, /' "$libs/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_q_delay.v"
+
 # Kit models; the SRAMs need FUNCTIONAL for their behavioural cores
 sram=$libs/sg13g2_sram/verilog
 iverilog -g2012 -DFUNCTIONAL -s iru_chip_xcheck_tb -o "$out/xcheck.vvp" \
   tests/xcheck/iru_chip_xcheck_tb.sv "$design" \
-  "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$libs/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_stdcell_q_delay.v" \
   "$libs/sg13g2_io/verilog/sg13g2_io.v" tests/xcheck/bondpad_70x70.v \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
