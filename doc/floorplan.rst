@@ -67,7 +67,7 @@ Further gates             sg13g2_nand2_1, o21ai_1, nor2_1, inv_1   the four most
 
 Every input is tied through the cluster's own tie cells, at most six inputs to a tie cell, so that a change cuts one input free and leaves the others. The flop's active-low reset is tied high and its clock low, so a reused flop needs no new reset wire. Outputs are left open. No spare is on a scan chain or a clock tree. The gates, the tie cells and the tie nets are marked do-not-touch, so that no repair step resizes, removes or buffers them. The flop is left free, because the clock tree builder stops on a do-not-touch register (ODB-0370), and no repair step has a reason to touch it, since it sits on no timed path.
 
-In the build of commit 35b6a74 the placement stage added 118 clusters with 1,083 spare gates, 1.50% of the 72,197 logic cells, and 573 tie cells: 118 flops, 118 inverters, 212 NAND2, 125 NOR2, 156 OAI21, 118 muxes, 118 XNOR2 and 118 buffers. No logic cell lies more than 148.4 um from a cluster. The mix leans on NAND2 and OAI21 because those are the logic's most used gates after the flops (7,025 and 7,027 cells), and every cluster holds a flop, since a function change most often needs a register with its next-state gate.
+In the build of commit fa8081d the placement stage added 118 clusters with 1,083 spare gates, 1.50% of the 72,197 logic cells, and 573 tie cells: 118 flops, 118 inverters, 212 NAND2, 125 NOR2, 156 OAI21, 118 muxes, 118 XNOR2 and 118 buffers. No logic cell lay more than 148.4 um from a cluster after placement, and the floorplan check measured 158 um on the final database, with the clock tree and repair cells. The mix leans on NAND2 and OAI21 because those are the logic's most used gates after the flops (7,025 and 7,027 cells), and every cluster holds a flop, since a function change most often needs a register with its next-state gate.
 
 The bank channels take clusters too. Their busiest cuts use at most 54% of the Metal3 and Metal5 tracks (table under Channels), so a change has room to reach a spare there. ``SPARE_CHANNELS`` in ``flow/config.mk`` lists the channels that may hold clusters.
 

@@ -106,4 +106,4 @@ The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those cl
 Open items
 ----------
 
-Until the flat chip signs off, the views come from the best routed database, and the status table in the README lists each target against its measured result and every item still open. The pad list, the supply pairs and the sizes above are written from the final database by ``make doc-tables``, so they follow the build that the views come from.
+The views come from the final database of the signed-off layout, and the status table in the README lists each target against its measured result and the misses that stay listed. The pad list, the supply pairs and the sizes above are written from the final database by ``make doc-tables``, so they follow the build that the views come from.

@@ -35,4 +35,5 @@ release-1.2.rst (builds 1, 2)     bf9d443 timing ECO      +0.031    0          +
 search-repair.rst (builds 1, 2)   6f9c022 GDS, hold fail  +0.221    0          -0.078    0        n/a   2.46
 search-repair.rst (build 1)       35b6a74 sign-off, fail  +0.221    0          +0.018    0        0     2.46
 search-repair.rst (build 1)       d123026 sign-off, cut   +0.221    0          +0.018    0        n/a   2.46
+search-repair.rst (build 1)       fa8081d sign-off        +0.221    0          +0.018    0        0     2.46
 ================================= ======= =============== ========= ========== ========= ======== ===== ================

@@ -1,5 +1,5 @@
 Decoder search after an error inside a terminator, and the SPI reset-release waiver
-==================================================================================
+===================================================================================
 
 Two repairs went into commit 6f9c022, and this record covers the bench runs that showed the fault, and the layout
 run that carries both repairs, from empty build folders to sign-off.
@@ -239,7 +239,71 @@ net again and found it whole, the flow's final timing was that of 35b6a74, and a
    PASS  routing      6 of 6 items passed, 231 s
    SIGNOFF PARTIAL iru_chip (not signed off): 4 passed
 
-``make own-floorplan`` passed on it as well. The full sign-off run of this database (``make signoff
-SIGNOFF_FLAGS=--record``, about 85 minutes for the command on this machine, then the own checks) was not made in
-this session, so the layout is not signed off and runs/signoff.csv still holds the record of release 1.1. Not run
-on this layout either: ``make antenna-strict`` and ``signoff run --release``.
+``make own-floorplan`` passed on it as well.
+
+Sign-off
+--------
+
+``make signoff NUM_THREADS=4 ROUTE_THREADS=8 SIGNOFF_FLAGS="--record -j 12"`` ran on build 1's folder (the final
+database of 15300a7; the command started at commit fca8a80). The command took 79 minutes, 4,724 seconds of them in
+the DRC check, and the own checks after it 32 minutes (lines from its log):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 119 s
+   PASS  slack        42 of 42 items passed, 137 s
+   PASS  gatesim      24 of 24 items passed, 313 s
+   PASS  mutants      2 of 2 items passed, 589 s
+   PASS  lvs          24 of 24 items passed, 1501 s
+   PASS  drc          3 of 3 items passed, 4724 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iru_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.2213 ns (func slow), hold +0.0177 ns (scan_shift typical), +0.0506 ns in func at the fast
+corner, +0.0259 and +0.0393 ns in scan_shift at the slow and fast corners; port skew 0.891 ns, clock-pin slew 90 ps,
+IR drop 0.79% (9.5 mV), power 115.5 mW, 57,779 logic cells, 129,267 cells, die 8,604,132 um2, 220 excepted of 57,980
+timed endpoints. The DRC check counted no marker outside the kit's pad cells (1,321 where a bond pad meets its I/O
+cell, inside black boxes, not counted).
+
+The four-state check had failed on this layout in a first pass of the own checks on build 2 (same database): 41 TX
+words differed from the case's, from word 2 on, while the RTL passed. The check was then run on netlists written from
+each stage's database: the placed netlists (with and without the spares) passed, and those of the clock tree stage,
+the route, every ECO session and the final database failed in the same way. The kit's flop and latch models change Q
+in the time step of their clock edge, so in a simulation without delays a flop behind more clock buffers took the
+new value of a flop ahead of it. With 0.1 ns of delay on Q in a copy of the models, as the scan check has always
+used, the netlists of the clock tree stage, the last ECO session and the final database passed, the RTL passed, a
+never-reset chip failed (``rx_stop not high in reset``) and traffic with one unknown RX word failed (21 failures,
+then the watchdog). Commit fa8081d makes that change, and the sign-off's own checks ran at fa8081d:
+
+.. code-block:: text
+
+   SCAN PASS: 4 chains, 8112 shift cycles at 40 ns
+   SCAN FAIL chain 0: length 2689 expected, the patterns come out after 2688 cycles        (self-test)
+   XCHECK PASS: no unknown output from 300 ns to 61518 ns, reset released at 600 ns, 48 TX words as expected
+   XCHECK FAIL: 1 errors    (self-test, never reset)        XCHECK FAIL: watchdog    (self-test, unknown RX word)
+   FLOORPLAN CHECK PASSED   (spare cells 1083 in 118 clusters, farthest logic cell 158 um from a cluster)
+   bank path check passed at every bank; self-test at a 4.0 ns clock: read setup slack -2.1 to -2.6 ns
+   current check passed (worst Metal4: 99.5% of the limit on VSS, 99.1% on VDD)
+   CURRENT CHECK FAILED: 253 problems    (self-test at four times the current)
+   own checks passed
+
+Also on this layout: ``make antenna-strict`` (the kit's antenna deck without credit for small diodes, 3,115 s on one
+thread) reported ``ANTENNA STRICT PASSED: 0 markers, none above 220``; ``make views`` on build 2 (fca8a80) read back
+every view; ``make doc-tables`` on build 2 (fa8081d) wrote tables equal to those of 35b6a74 apart from the commit that
+they name.
+
+``signoff run signoff/iru_chip.toml --release -j 8 --out`` (a folder of its own) ran at fa8081d on the same
+database, beside the own checks, with the runs/signoff.csv that the first run wrote, and took 27 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1626 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 1816 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iru_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout of fa8081d is signed off. Still missed, and listed in the README: the global-route estimate's mean error
+at the worst 100 endpoints (0.268 ns, target 0.1 ns) and the loop registers' clock spread (0.105 ns decoder,
+0.527 ns encoder at the slow corner, target 0.1 ns).
