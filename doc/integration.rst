@@ -57,7 +57,7 @@ The east side carries the 18 TX drivers but has no I/O supply of its own, so the
 Process-monitor corner
 ----------------------
 
-The southwest corner of the core, a square of one fifth of the core side, is kept empty on every layer, with no cell, no power grid and no fill. Product engineering places a ring-oscillator process monitor there at tape-out and connects it to the two reserved pins beside it. These are pins 23 and 24, the inout ports ``reserved_0`` and ``reserved_1`` of ``iru_chip``, on the analog pads ``u_pad_reserved_0`` and ``u_pad_reserved_1`` (sg13g2_IOPadAnalog). Each port joins its pad's ``pad`` pin to its bond pad, as every signal port does, and the pad's ``padres`` pin is left open. Inside the delivered die the reserved pins connect to nothing else. They carry no logic, the SDCs hold them at a constant so that they are not timed, and the board leaves them open. The core ring on TopMetal1 and TopMetal2 passes just outside the corner, along its west and south edges, where the monitor can take its supply.
+The southwest corner of the core, a square of one fifth of the core side, is kept empty on every layer, with no cell, no power grid and no fill. Product engineering places a ring-oscillator process monitor there at tape-out and connects it to the two reserved pins beside it. These are pins 23 and 24, the inout ports ``reserved_0`` and ``reserved_1`` of ``iru_chip``, on the analog pads ``u_pad_reserved_0`` and ``u_pad_reserved_1`` (sg13g2_IOPadAnalog). Each port joins its pad's ``pad`` pin to its bond pad, as every signal port does, and the pad's ``padres`` pin is left open. Inside the delivered die the reserved pins connect to nothing else. They carry no logic, the SDCs hold them at a constant so that they are not timed, and the board leaves them open. The SDCs also cut the analog pad's arc from ``pad`` to ``pad``, whose Liberty transition is a fixed 200 ns; where that arc is timed, each reserved port has 150 ns of slew against the 2.507 ns limit of the core library, a miss that the README lists under Known issues. The core ring on TopMetal1 and TopMetal2 passes just outside the corner, along its west and south edges, where the monitor can take its supply.
 
 In |build| the core starts |core inset| from the die edge and is |core side| on a side, so the corner runs from |keep-out extent| from the die's lower-left corner. The Monadnock-IRU floorplan, section Die and core, gives the other measured sizes.
 
@@ -106,4 +106,4 @@ The rx_clk, tx_clk and spi_clk domains run on core_clk in test mode, so those cl
 Open items
 ----------
 
-The views come from the final database of the signed-off layout, and the status table in the README lists each target against its measured result and the misses that stay listed. The pad list, the supply pairs and the sizes above are written from the final database by ``make doc-tables``, so they follow the build that the views come from.
+The views come from the final database of the signed-off layout, and the status table in the README lists each target against its measured result, the misses that stay listed and the known issues, among them the slew of the reserved ports. The pad list, the supply pairs and the sizes above are written from the final database by ``make doc-tables``, so they follow the build that the views come from.

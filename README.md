@@ -8,7 +8,7 @@ The routed chip of build 1 of commit fa8081d (runs/search-repair.rst), drawn by 
 
 ## Status
 
-**Signed off at commit fa8081d.** `make signoff SIGNOFF_FLAGS=--record` on build 1 of fa8081d ended in SIGNOFF PASS (29 checks passed; not applicable: frozen, rebuilt, levels, faults, record), and every own check that it runs after the command passed: scan shift and four-state simulations of the final netlist with their self-tests, the floorplan check on the final database, the bank path check with its self-test and the current density check with its self-test (runs/search-repair.rst, Sign-off). The command was started at fca8a80, whose files differ from fa8081d only in the four-state check's script, which the command does not read; the own checks ran at fa8081d. `signoff run signoff/iru_chip.toml --release` on the same database at fa8081d, with the figures just recorded, ended in SIGNOFF PASS as well (30 passed, among them the record check within 2% of runs/signoff.csv; at this size the release bars leave out the kit's extra DRC rules, which the first run passed). `make antenna-strict` found 0 markers on the final GDS, and `make views` read back every view of the final database (build 2 of fca8a80, whose stage hashes equal build 1's except the GDS files' bytes). The layout's stage inputs are those of commit 15300a7. runs/signoff.csv holds this run's figures.
+**Signed off at commit fa8081d.** `make signoff SIGNOFF_FLAGS=--record` on build 1 of fa8081d ended in SIGNOFF PASS (29 checks passed; not applicable: frozen, rebuilt, levels, faults, record), and every own check that it runs after the command passed: scan shift and four-state simulations of the final netlist with their self-tests, the floorplan check on the final database, the bank path check with its self-test and the current density check with its self-test (runs/search-repair.rst, Sign-off). The command was started at fca8a80, whose files differ from fa8081d only in the four-state check's script, which the command does not read; the own checks ran at fa8081d. `signoff run signoff/iru_chip.toml --release` on the same database at fa8081d, with the figures just recorded, ended in SIGNOFF PASS as well (30 passed, among them the record check within 2% of runs/signoff.csv; at this size the release bars leave out the kit's extra DRC rules, which the first run passed). `make antenna-strict` found 0 markers on the final GDS, and `make views` read back every view of the final database (build 2 of fca8a80, whose stage hashes equal build 1's except the GDS files' bytes). The layout's stage inputs are those of commit 15300a7. runs/signoff.csv holds this run's figures. The electrical check passed because both SDCs cut the arc of the reserved analog pads; with that arc timed, the two reserved ports miss the slew limit (Known issues).
 
 Against release 1.1 (commit 2d15f3e) this layout changes the following:
 
@@ -28,7 +28,7 @@ Against release 1.1 (commit 2d15f3e) this layout changes the following:
 | SPI input 8 ns, output 9 ns | met | fa8081d sign-off | met |
 | Scan shift at 25 MHz, 25% tester budget | met (+0.854 ns setup at slow); four chains of 2,688, 2,687, 2,687 and 2,687 flops shifted through in simulation of the final netlist | fa8081d sign-off, tests/scan | met |
 | Port register skew and clock-pin slew | worst port skew 0.891 ns (limit 1.2 ns in scan_shift), clock-pin slew 90 ps | fa8081d sign-off | met |
-| Slew, capacitance and fanout | within limits | fa8081d sign-off | met |
+| Slew, capacitance and fanout | within limits on every pin in sign-off; with the reserved analog pads' arc timed, reserved_0 and reserved_1 have 150 ns of slew against 2.507 ns (Known issues) | fa8081d sign-off; OpenSTA on the synthesized netlist (inputs of fa8081d) | miss at the two reserved ports |
 | C + L + 16 cycles at each end, all transforms | largest overhead: decode -122, encode 8 cycles | testbench, test=workload, fa8081d sign-off | met in RTL simulation |
 | Read latency at most 4 cycles, identical per bank | 4 cycles at each of the eight banks; routed bank paths met at both corners (doc/floorplan.rst) | tests/iru_store_tb.sv, scripts/check_banks.sh on the build of fa8081d (`make doc-tables`, `make signoff`) | met |
 | About 30,000 cells (ceiling 60,000) | 57,779 logic cells (sign-off's count; 129,267 cells with pads, macros, buffers and ties) | fa8081d sign-off | above the estimate, under the ceiling |
@@ -42,6 +42,10 @@ Against release 1.1 (commit 2d15f3e) this layout changes the following:
 | Die area at most 8,610,000 um2 | 8,604,132 um2 | fa8081d sign-off | met |
 
 Flow figures of build 1, func mode at the slow corner unless named (runs/search-repair.rst): placed +0.290 ns; after the clock tree +0.018 ns, hold +0.050 ns at the fast corner; global route -0.012 ns, hold -0.028 ns; routed and extracted before any ECO +0.222 ns, hold +0.123 ns (slow) and -0.020 ns (fast), so both loops kept more than the +0.1 ns asked of them and hold after the route stayed above -0.05 ns. The ECO sessions' estimates came within 0.025 ns of their extractions. Misses that stay listed: the global-route estimate is 0.268 ns pessimistic on average at the worst 100 endpoints (target 0.1 ns), and the loop registers' clock arrivals spread by 0.105 ns (decoder) and 0.527 ns (encoder) at the slow corner (target 0.1 ns). No register is more than 1.0 ns from its clock's mean in either mode.
+
+### Known issues
+
+- `iru_chip:electrical:slew/func/slow_1p08V_125C`, `iru_chip:electrical:slew/func/typ_1p20V_25C`, `iru_chip:electrical:slew/func/fast_1p32V_m40C`, `iru_chip:electrical:slew/scan_shift/slow_1p08V_125C`, `iru_chip:electrical:slew/scan_shift/typ_1p20V_25C` and `iru_chip:electrical:slew/scan_shift/fast_1p32V_m40C`: miss. The reserved ports `reserved_0` and `reserved_1` have a slew of 150 ns against the limit of 2.507 ns (the core library's default_max_transition, which the timer applies to chip ports), on both ports, in both modes, at all three corners. The slew comes from the kit's Liberty for sg13g2_IOPadAnalog, whose arc from `pad` to `pad` has a fixed transition of 200 ns between 10% and 90%, which is 150 ns between the core library's 20% and 80% thresholds, whatever drives or loads the pin; the layout does not change it. Both SDCs cut that arc (`set_disable_timing` on `u_pad_reserved_0` and `u_pad_reserved_1`), so the sign-off command's electrical check sees no slew on these ports and passes. The cut hides the figure and does not meet the limit. Measured with OpenSTA (`report_check_types -max_slew`) on the netlist that `make synth` writes, whose inputs are those of fa8081d, with the kit's Liberty of each corner and each mode's SDC less its `set_disable_timing` line on the reserved pads: 150.0 ns on both ports, slack -147.49 ns, in all six mode and corner pairs; with the SDCs as committed, no slew on the ports. Not fixed: on an output port the pad gives the same 150 ns; on an input port the timer sees no slew at the port, but the pad's Liberty function (`pad` driven from `pad`) then assigns to an input, which Verilator refuses (ASSIGNIN, seen in a small model of the connection), so the gate-level bench would not build. Digital pads in place of the analog ones were not tried: they would fix each pin's direction and put a receiver or a driver on it before the process monitor exists, and take away the analog path through `padres` that the pins are reserved for.
 
 Release 1.1 (commit 2d15f3e, runs/release-1.1.rst) was signed off with the decoder's old search and no spare cells. To build it again: `git worktree add ../iru-1.1 2d15f3e`, then in that folder `make finish` and `make signoff` (its build folder starts empty; runs/release-1.1-stage-hashes.txt holds the hashes of its stages, and a rebuild on a second machine reproduced them through the route and the first two ECO sessions). The doc/ tables come from the build of fa8081d (`make doc-tables`).
 
